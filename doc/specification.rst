@@ -1,0 +1,1030 @@
+========================
+Invar-EMB Specification
+========================
+
+1 Design
+========
+
+Invar-EMB (top module ``invar_emb``) is the embedding gather and gradient
+scatter engine of an AI training accelerator. It is one flat block in ASAP7,
+built from LVT and RVT cells only, with 16 SRAM macros and about 50,000 placed
+instances. The core runs at 900 MHz on ``clk_core``. A 32-bit AHB-Lite slave on
+``clk_fabric`` (400 MHz, asynchronous to the core) holds the control register,
+16 table descriptors and the status counters.
+
+The engine works on batches of up to 512 row IDs. Each ID names a table, a row
+of that table and a sample. A forward batch reads from memory the rows that
+its IDs name and sums the rows per sample into 32 pooled rows, which go to the
+tensor core. A backward batch takes one gradient row per sample from the tensor
+core, sums for each unique row the gradients of the samples that name it, and
+sends each sum to memory as an FP32 scatter-add. Both kinds pass through the
+same sort and dedup, so the host sends the IDs of a batch a second time for its
+backward pass.
+
+A row is 64 BF16 elements (128 bytes) in memory and travels as four 256-bit
+beats of 16 lanes. A scatter-add row is 64 FP32 elements (256 bytes) and leaves
+as four 512-bit writes. The memory network is on the west edge and the tensor
+core is abutted on the east edge. The AHB slave, clocks, reset and scan are on
+the north edge. Ports and registers are specified in the Invar-EMB Interface.
+
+1.1 ID word
+-----------
+
+An ID is one 64-bit word on ``west_id_data`` with the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:0
+     - row
+     - Row index within the table. It must be below the table's row count.
+   * - 35:32
+     - table
+     - Descriptor index, 0 to 15.
+   * - 40:36
+     - sample
+     - Sample within the batch, 0 to 31.
+   * - 62:41
+     - reserved
+     - Ignored.
+   * - 63
+     - pass
+     - 1 for backward. Only the first ID of a batch sets the pass.
+
+An ID whose table descriptor is not valid, or whose row is not below the
+table's row count, is dropped at ingress and counted. A row count is at most
+2^26, so a kept row fits in 26 bits.
+
+2 Units
+=======
+
+The block is built from the units below, one module each. SRAMs, clock gates
+and synchronizers sit behind wrapper modules (``emb_sram_256x64``,
+``emb_sram_256x32``, ``emb_sram_64x256``, ``emb_regfile_128x64``,
+``emb_clock_gate``, ``emb_sync``, ``emb_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 40 23
+
+   * - Unit
+     - Module
+     - Job
+     - Storage
+   * - ID ingress
+     - ``emb_id_ingress``
+     - West ID link, range check, batch framing
+     - Skid buffer
+   * - Bitonic sorter
+     - ``emb_bitonic_sorter``
+     - Sorts groups of ``SORT_LANES`` IDs on the key {table, row, sample}
+     - Pipeline registers
+   * - Run merger
+     - ``emb_run_merger``
+     - Two-way merge passes between two pairs of sort buffers
+     - Sort buffers, 4 x ``fakeram_256x64``
+   * - Dedup
+     - ``emb_dedup``, ``emb_dedup_map``
+     - Flags the first ID of each unique row and writes the sorted batch into
+       the dedup map
+     - Dedup map, 2 x ``fakeram7_256x32``, 16 table start registers
+   * - Translation
+     - ``emb_translation``
+     - Walks the dedup map, forms read and scatter-add addresses from the
+       descriptors, issues reads
+     - None
+   * - Staging
+     - ``emb_staging``
+     - Gives each read a staging row of four beats, takes beats by tag,
+       releases complete rows to the adder array
+     - 2 x ``fakeram7_64x256`` (32 rows, 128 beats)
+   * - Adder array
+     - ``emb_adder_array``, ``emb_psum_slice``, ``emb_fp32_add``
+     - 16 FP32 lanes in eight lane-pair slices, forward read-modify-write and
+       backward combine
+     - Pipeline registers
+   * - Partial-sum buffer
+     - ``emb_regfile_128x64`` in each slice
+     - 32 samples x 64 FP32 with a valid map
+     - 8 x ``fakeregfile_128x64``
+   * - Drain
+     - ``emb_drain``
+     - Strobe to first beat in a fixed latency, BF16 rounding, east output
+     - None
+   * - Gradient ingress
+     - ``emb_grad_ingress``
+     - East gradient link, BF16 to FP32
+     - None
+   * - Control
+     - ``emb_control``
+     - Batch order and ownership of the dedup map and partial-sum buffer
+     - Pass queue of four batches
+   * - AHB slave
+     - ``emb_ahb_slave``, ``emb_status_xfer``
+     - Control register, descriptors, status crossing
+     - Registers
+
+The front end (ingress, sorter, merger, dedup) is assembled in ``emb_front``
+and the back end (translation to drain) in ``emb_back``. ``SORT_LANES`` is a
+parameter of ``invar_emb`` and ``emb_front``, 4 or 8 with a default of 8. It is
+fixed after the first synthesis at the value that brings the placed instance
+count nearest 50,000.
+
+3 Pipeline
+==========
+
+3.1 Sort and merge
+------------------
+
+IDs are accepted at one a cycle. The sorter sorts each group of ``SORT_LANES``
+IDs with one compare-exchange layer per stage and writes the group as a run
+into one pair of sort buffers. A pair holds 512 entries in two
+``fakeram_256x64`` macros banked on the address LSB. Each merge pass reads runs
+from one pair and writes runs of twice the length into the other, so a batch
+takes log2(512 / ``SORT_LANES``) passes (6 at 8 lanes, 7 at 4). A pass streams
+512 IDs at one a cycle and takes about 520 cycles with its pipeline fill. The
+last pass writes nothing back. It streams into the dedup unit, and the next
+batch loads into the idle pair at the same time. The batch period that follows
+is derived in section 11.1.
+
+3.2 Dedup map
+-------------
+
+The last pass writes the whole sorted batch into the dedup map, one 32-bit
+entry per kept ID, in sorted order. The entry format is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31
+     - First entry of a unique row (table and row differ from the entry before)
+   * - 30:26
+     - Sample
+   * - 25:0
+     - Row
+
+The table is not stored. Sixteen start registers hold, for each table t, the
+number of entries whose table is below t, which is the index of table t's
+first entry. A unique row's slot is the index of its first entry. The two
+macros are banked on the entry index LSB, and a read returns its entry in the
+cycle after the read is issued.
+
+The map stays with its batch until the batch's forward adds or backward
+combine have read it, so reads and scatter-adds trail the sort by up to one
+batch period. The next batch's last pass waits for the map.
+
+3.3 Forward gather and accumulate
+---------------------------------
+
+Translation walks the map in order and issues one read for each unique row
+once a staging row is free. Staging rows are given out lowest free first, and
+the read's tag is the staging row. Returned beats are written into staging at
+{row, beat}. Staging releases a row to the adder array only when all four of
+its beats are in, and rows are released in the order in which they complete.
+
+For each ID of a released row, in sorted order, the adder array adds the four
+beats, widened to FP32, into partial-sum entries {sample, 0} to {sample, 3},
+one entry a cycle in all 16 lanes. The staging row is freed after its last add.
+Because the four beats of an ID go to four different entries, two adds to one
+entry are at least four cycles apart.
+
+The accumulate pipeline of each slice has the stages below, for an add that
+enters in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - R
+     - t
+     - Entry address at the partial-sum macro, latched at the end of the cycle
+   * - O
+     - t+1
+     - Macro read data, forwarding mux, widened beat operand, registered
+   * - A1
+     - t+2
+     - Exponent compare and alignment shift
+   * - A2
+     - t+3
+     - Significand add
+   * - A3
+     - t+4
+     - Normalize, round, flush
+   * - W
+     - t+5
+     - Sum at the macro write port, written at the end of the cycle
+   * - W+1
+     - t+6
+     - Registered copy of the written sum
+
+A later add to the same entry at distance d takes its operand as follows. At
+d = 4 its O stage meets the earlier add in W, which is forwarded. At d = 5 its
+read is latched at the same edge as the earlier write, and the register file
+returns the old word, so the sum is forwarded from W+1. At d of 6 or more the
+macro already holds the sum. Forwarding from W and W+1 therefore covers all
+distances that can occur.
+
+3.4 Drain
+---------
+
+The tensor core pulses ``east_drain_strobe`` once for each forward batch. The
+strobe commits it to take 128 beats at one a cycle, so the pooled output has no
+ready. The drain reads the 128 entries in order {sample, beat}, rounds each
+lane to BF16 in its slice and sends 128 consecutive beats east, the last with
+``east_pool_last``. A strobe that arrives before the sums are complete is held,
+and the latency then counts from completion.
+
+Let S be the cycle in which the strobe is high at the port and A the first
+cycle in which ``east_pool_avail`` is high for the batch, and let T be the later
+of the two. The first pooled beat is driven in cycle T + 6 for each batch.
+The stages below make up this latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - T
+     - Strobe sampled into the east port register, or completion registered
+       with a strobe held
+   * - T+1
+     - Drain start, first entry address registered
+   * - T+2
+     - Address carried to the eight slices and presented to the macros
+   * - T+3
+     - Macro read alone (240 ps with derate), data registered at the macro pin
+       edge
+   * - T+4
+     - BF16 rounding in each slice, registered
+   * - T+5
+     - 32 bits a slice carried east into the output port registers
+   * - T+6
+     - First beat on ``east_pool_data`` with ``east_pool_valid``
+
+Six cycles are used against the bound of 7, which leaves one cycle of margin.
+The latency does not depend on the data or on other traffic, because the
+partial-sum buffer belongs to the batch and no add is left to run when the
+drain starts.
+
+3.5 Backward combine
+--------------------
+
+The partial-sum buffer is given to batches in the order in which their first
+IDs arrived. When the next batch in that order is a backward batch and the
+buffer is free, the gradient link is made ready. The tensor core sends 128
+beats, beat 4s + b holding beat b of sample s. Gradient ingress widens each
+lane to FP32 and writes entry {s, b}, which sets the entry's valid bit.
+
+When all 128 beats are in and the batch owns the dedup map, the adder array
+walks the map. For each unique row it reads entries {sample, 0} to
+{sample, 3} of each of the row's IDs in sorted order, one entry a cycle, and
+keeps one running sum per beat. The first gradient of each beat is taken as it
+is, with a subnormal flushed to zero, and each later one is added. A beat's
+next operand arrives four cycles after its last, and the three add stages
+finish in time. The four sums then leave as four scatter-add writes, beat 0
+first. The valid map is cleared after the last gradient read, before the buffer
+passes on.
+
+4 Partial-sum buffer
+====================
+
+The buffer holds 32 samples of 64 FP32 elements in eight ``fakeregfile_128x64``
+macros (128 entries of 512 bits over the eight macros). The layout is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Layout
+   * - Entry address, 7 bits
+     - {sample[4:0], beat[1:0]}
+   * - Lane j of entry {s, b}
+     - Element 16b + j of sample s
+   * - Macro m, m = 0 to 7
+     - Lane 2m in bits 31:0 and lane 2m + 1 in bits 63:32 of each entry
+   * - Valid map
+     - 128 bits, one per entry
+
+A write sets the entry's valid bit. A read of an entry whose bit is clear
+returns +0.0 in all lanes, so a sample with no ID sums to zero and the buffer
+needs no clearing pass. The whole map is cleared when a batch gives the buffer
+up. The macros' write masks are tied to all ones.
+
+5 Arithmetic
+============
+
+The arithmetic is fixed so that the reference model is bit exact. The rules
+below hold in each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operation
+     - Rule
+   * - FP32 add
+     - IEEE 754 binary32, round to nearest even. Subnormal inputs and results
+       are flushed to zero of the same sign. The sum of two zeros of opposite
+       sign is +0.0. A NaN input, or the sum of opposite infinities, gives
+       0x7FC00000. Overflow gives infinity.
+   * - BF16 to FP32
+     - 16 zero bits are appended. A BF16 subnormal becomes an FP32 subnormal,
+       which the next add flushes.
+   * - FP32 to BF16
+     - Round to nearest even on the 16 dropped bits. A NaN gives 0x7FC0. A
+       result that rounds below the smallest normal is flushed to zero of the
+       same sign.
+   * - Forward order
+     - Rows in the order in which the last of their four beats arrived at the
+       ``west_rrsp`` port (one beat a cycle, so no ties). Within a row, its IDs
+       in sorted order. Within an ID, beats 0 to 3.
+   * - Backward order
+     - Unique rows in map order. Within a row, its IDs in sorted order. The
+       first gradient of each beat is taken as it is (a subnormal flushed to
+       zero, a NaN passed unchanged) and the others are added.
+   * - Unwritten entry
+     - Reads +0.0.
+
+Floating-point addition is not associative, so forward results depend on the
+completion order. The testbench gives the completion order that its memory
+model produced to the reference model.
+
+6 Ownership and batch order
+===========================
+
+Each shared storage has one owner at a time. The owners and the points at
+which the storage is handed on are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Storage
+     - Owner
+     - Handed on
+   * - Sort buffer pairs
+     - The sorter loads one pair while the merger works in the other pair, or
+       streams the last pass out of it
+     - At the end of each pass, inside the front end
+   * - Dedup map
+     - The front end's last pass, from ``map_free`` to ``map_done``, then the
+       back end, from ``map_go`` to ``map_release``
+     - ``map_release``: the last forward add or last combine read issued
+   * - Partial-sum buffer
+     - Batches in the order in which their first IDs arrived
+     - Forward at ``east_pool_last`` of its drain, backward when the last
+       scatter-add is accepted and the valid map is cleared
+
+Control keeps a queue of the passes of open batches, pushed when a batch's
+first ID is accepted and popped when the batch gives the partial-sum buffer
+up. The queue holds four, and the ID link stops while it is full.
+
+A forward batch holds the partial-sum buffer until it is drained, and a
+backward batch needs its gradients before it can give the buffer up. The tensor
+core must therefore drain forward batches and send gradients in the order in
+which the batches were sent on the ID link. If it waits for a later forward
+batch's pooled rows before sending an earlier backward batch's gradients, the
+two wait for each other.
+
+7 Memories
+==========
+
+The macros are the kit's, at the sizes below. Their timing views are typical
+only, so sign-off derates them by 10%, and the timing figures in this document
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 16 10 14 12
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Ports
+     - Read, typical (ps)
+     - Area (um2)
+   * - Sort buffers
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 1RW
+     - 218
+     - 2,809.0
+   * - Dedup map
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 1RW
+     - 218
+     - 702.2
+   * - Staging
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - 1RW
+     - 218
+     - 3,112.2
+   * - Partial sums
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - 1R1W
+     - 218
+     - 2,247.2
+
+The 16 macros cover 8,870.6 um2. Each macro has its pins on M4 along one
+vertical edge, and the macros block M1 to M4 only. The macro inputs have 50 ps
+of setup and 50 ps of hold in the typical view. The kit ships no usable
+simulation model for ``fakeram7_64x256`` or ``fakeregfile_128x64``, so the
+project keeps a model of each of the four macros, written from its Liberty and
+LEF. In these models read data is valid only in the cycle after a read, and a
+read and a write of one register file address at the same edge return the old
+word.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, listed below. In scan shift the tester drives both
+clock ports in phase, so the clock names are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 18 28
+
+   * - Clock
+     - Port
+     - Period, func
+     - Period, shift
+     - Uncertainty, setup / hold
+   * - ``clk_core``
+     - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 35 / 8 ps
+   * - ``clk_fabric``
+     - ``clk_fabric``
+     - 2.5 ns
+     - 10 ns
+     - 75 / 8 ps
+
+Clock gates are ICG cells behind ``emb_clock_gate``, enabled by the valid
+signals of register banks, with the test enable on ``scan_en``.
+
+8.2 Resets
+----------
+
+All registers use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``rst_core_n`` is asynchronous at its port and passes a
+two-stage synchronizer (``emb_reset_sync``, whose flops have no reset). The
+core reset is in force while the synchronized ``rst_core_n`` is low. With
+``scan_mode`` at 1 the synchronizer is bypassed and the core reset follows the
+port.
+
+``ahb_hresetn`` is the AHB-Lite HRESETn. Its release is synchronous to
+``clk_fabric``, so the fabric domain uses it directly as its synchronous reset
+and takes a transfer in the first cycle after it. ``ahb_hreadyout`` is high
+during reset, and the ready outputs of the core are low during the core reset.
+Descriptors and synchronizer flops have no reset.
+
+A core reset alone abandons the batches in the core. No read is issued for
+1,024 core cycles after the reset, which is the memory network's round-trip
+bound. Each beat that returns for an abandoned read finds its staging row not
+outstanding and is dropped and counted. The ID and gradient links stay closed
+until the core has seen the enable low and then high again, so that a sender
+restarts at a batch boundary.
+
+A fabric reset alone clears the control register and the status copies and
+keeps the descriptors. The core sees the enable fall, takes no new ID until the
+enable is set again, and finishes the batches that it holds with the
+descriptors unchanged. The cycle-level behaviour of both resets is given in the
+Invar-EMB Interface, section 6.
+
+8.3 Clock-domain crossings
+--------------------------
+
+The signals that cross between the domains are listed below. Each synchronizer
+is two stages of ``emb_sync``, which stay off the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 18 57
+
+   * - Signal
+     - Direction
+     - Method
+   * - Enable
+     - fabric to core
+     - Synchronizer
+   * - Status request
+     - fabric to core
+     - Synchronizer, four-phase handshake
+   * - Descriptors
+     - fabric to core
+     - Held still by refusing descriptor writes while locked
+   * - ``core_active``
+     - core to fabric
+     - Synchronizer with no reset
+   * - Status acknowledge
+     - core to fabric
+     - Synchronizer, four-phase handshake
+   * - Status data, 64 bits
+     - core to fabric
+     - Held register, stable while the acknowledge is high
+
+``core_active`` is a register that is high while the synchronized enable is
+high or the core is busy. It is computed from next-state values so that it
+does not fall for a cycle between the two. The fabric refuses a descriptor
+write while the enable is set, while it sees ``core_active`` high, while an
+enable that it has just set has not yet been seen as ``core_active``, and for
+four fabric cycles after the enable falls. The descriptors are therefore still
+whenever the core can read them.
+
+The status handshake runs without a break. The core loads the held data
+register with its counters (batches, dropped IDs, stale beats, ignored
+strobes, framing errors) and raises the acknowledge, and the fabric copies the
+data when it sees the acknowledge. After a reset of either side, that side
+starts a new handshake only after it has seen the other side's signal low
+through its synchronizer.
+
+Each crossing path is bounded to one period of the receiving clock (1.111 ns
+into the core, 2.5 ns into the fabric) and has no hold check. A descriptor
+write ends at least one fabric cycle before the write that sets the enable, and
+the core reads descriptors only after the enable has passed its two-stage
+synchronizer. A descriptor has therefore settled for more than 4 ns before its
+first use, well beyond the bound. The status data is held from the acknowledge
+until the fabric has seen it through two stages, which is likewise longer than
+the bound.
+
+8.4 Modes and scan
+------------------
+
+There are two modes, which sign-off and the SDC files call ``func``
+(``scan_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). Full scan uses 8
+chains balanced to one flop, shifted at 100 MHz. With about 12,700 flops
+(estimate) a chain is about 1,590 flops long. A chain may change domain once,
+through a lockup latch. The core reset synchronizer and the synchronizer stages
+of the crossings stay off the chains. ``scan_out`` is tied low in the RTL, and
+the flow stitches the chains.
+
+9 Timing budgets
+================
+
+Timing is met at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at FF.
+All port paths are registered at the edge. A cycle of ``clk_core`` leaves
+1,076 ps after the 35 ps setup uncertainty. The cell figures below are read
+from the kit's SS and FF Liberty (RVT) at light load and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Element, SS unless stated
+     - Typical value
+     - Used below
+   * - Scan flop clock-to-output (``SDFHx1``)
+     - 70 to 105 ps
+     - 100 ps with derate
+   * - Scan flop setup
+     - 25 to 45 ps
+     - 40 ps
+   * - NAND2 stage with wire and fanout
+     - 25 to 35 ps
+     - 35 ps
+   * - Macro clock-to-output, typical view
+     - 218 ps
+     - 240 ps with derate
+   * - Macro setup and hold, typical view
+     - 50 ps
+     - 55 ps setup with derate
+   * - Scan flop clock-to-output at FF
+     - 33 to 46 ps
+     - 33 ps for hold
+
+9.1 Port budgets
+----------------
+
+The external delays count from the mean clock arrival at the block's
+registers, so the insertion delay of the clock tree is not part of the budget.
+The port registers must therefore sit within 5% of the period of that mean
+(56 ps on ``clk_core``, 125 ps on ``clk_fabric``). What is left inside is the
+period less the external delay and the setup uncertainty, as derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Interface
+     - Period (ns)
+     - External delay
+     - Uncertainty
+     - Left inside (ns)
+   * - West, memory network two tiles away
+     - 1.111
+     - 555 ps
+     - 35 ps
+     - 0.521
+   * - East, tensor core abutted
+     - 1.111
+     - 390 ps
+     - 35 ps
+     - 0.686
+   * - AHB
+     - 2.5
+     - 1,125 ps
+     - 75 ps
+     - 1.300
+
+On the west edge an output spends about 100 ps in its port register and an
+input about 40 ps in setup, which leaves more than 400 ps for the buffered wire
+between the pin and the register in the west I/O column. Inputs may pass at
+most two gate levels before their register (a ready input may feed the
+next-state logic of its output register), which costs at most about 70 ps.
+
+9.2 Accumulate loop
+-------------------
+
+The accumulate loop is the read-modify-write through the 1R1W macros of
+section 3.3. Its stages are budgeted below against the 1,076 ps of a cycle. An
+add stage is held to about 20 gate levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 12 12
+
+   * - Stage
+     - Path
+     - Estimate (ps)
+     - Margin (ps)
+   * - O, macro read
+     - Macro 240, forwarding mux of two levels 70, short wire 30, setup 40,
+       less 30 for the early macro clock
+     - 350
+     - 726
+   * - A1 to A3, FP32 add
+     - Clock-to-output 100, 20 levels at 35 ps, setup 40
+     - 840
+     - 236
+   * - W, macro write
+     - Clock-to-output 100, wire 50, macro setup 55, plus 30 for the early
+       macro clock
+     - 235
+     - 841
+   * - Forward, W and W+1 to O
+     - Clock-to-output 100, wire 30, mux 70, setup 40
+     - 240
+     - 836
+
+The add stages set the loop. The macro read stage has the slack that pays for
+the early macro clock of section 9.4. Because each slice sits at the pin edge
+of its macro, the loop's wires stay short.
+
+9.3 Drain read
+--------------
+
+The drain gives cycle T+3 of section 3.4 to the partial-sum read alone. The
+read takes 240 ps with derate and the capture register 40 ps of setup, which
+leaves about 800 ps of the 1,076 ps for the wire from the macro pins to a
+register at the pin edge. The longest wires of the drain are in cycles T+2 and
+T+5, where up to about 130 um (estimate) are crossed with buffers in one
+cycle each.
+
+9.4 Hold at the macro inputs
+----------------------------
+
+The typical-only macro views keep their 50 ps input hold at FF, where a scan
+flop's clock-to-output is much shorter. The figures below are derived for the
+about 1,550 timed macro inputs (addresses, write data and enables of all 16
+macros with the write masks tied).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Macro input hold plus hold uncertainty, 50 + 8
+     - 58 ps
+   * - Scan flop clock-to-output at FF
+     - 33 to 46 ps
+   * - Slack with the macro and register clocks balanced
+     - -25 to -12 ps
+   * - Macro clock pins scheduled ahead of the register tree
+     - 30 ps
+   * - Slack with the early macro clock, before OCV
+     - +5 to +18 ps
+
+The 5% derate on the parts of the two clock paths that are not shared can take
+about 10 ps of that slack (estimate), so some inputs will still need a hold
+buffer. The instance estimate reserves one hold buffer for each timed macro
+input, 1,550 in all, as an upper bound. The 30 ps cost the macro write paths
+of setup slack, which section 9.2 shows they have.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a 2:1 rectangle with its long axis from west to east, sized for 52%
+starting utilization. Utilization counts standard cells and macros over the
+core area, on the scan-inserted netlist before placement. The trial outline is
+derived below. The cell area is an estimate and the outline is derived again
+from the synthesized area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Macros, section 7
+     - 8,871 um2
+   * - 12,700 scan flops at 0.36 um2
+     - about 4,600 um2
+   * - 37,300 other cells, with hold buffers and clock gates, at about
+       0.105 um2
+     - about 3,900 um2
+   * - Cells and macros
+     - 17,371 um2
+   * - Core area at 52%, 17,371 / 0.52
+     - 33,406 um2
+   * - Side of a 2:1 rectangle, W = sqrt(2 x 33,406), H = W / 2
+     - 258.5 x 129.2 um
+   * - Trial outline, 258 x 129 um
+     - 33,282 um2, 52.2%
+
+The macros fit this outline as follows. Down the west side the north band
+(42.0 um) and the staging pair (46.8 um) take 88.8 um of the 129 um. In the
+centre the north band and two rows of partial-sum macros (2 x 33.6 um) take
+109.2 um, which leaves 19.8 um for the channel between the rows and the cells
+south of them. Along the north edge the two sort buffer pairs and the dedup map
+pair, each a facing pair with a 14 um channel, take 125.6 um of the 258 um.
+
+10.2 Placement
+--------------
+
+The datapath runs along the long axis from the west pins to the east pins. The
+regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Region
+     - Contents
+     - Macro pins face
+   * - West I/O column
+     - Port registers of the four west links
+     -
+   * - North band, west and centre
+     - Sorter and merger beside the ID pins, sort buffers and dedup map flush
+       with the north edge in facing pairs, translation east of the dedup map
+     - The channel of each pair
+   * - South-west
+     - Staging macros as a facing pair, with the tag table and read mux in the
+       channel between them
+     - The channel
+   * - Centre
+     - Adder array and the partial-sum macros in two rows of four
+     - West
+   * - East
+     - Drain output stage, gradient ingress, east port registers
+     -
+   * - North-east
+     - AHB slave, fabric domain, clock and reset entry
+     -
+
+Each lane pair's adders, forwarding mux, BF16 rounding and widening sit at the
+pin edge of its own partial-sum macro. Only BF16 data (32 bits a slice each
+way) then travels between the macros and the east edge. Macros sit flush with
+the core edge or leave channels of at least 14 um for tapped rows, with halos
+for the hold buffers at their inputs.
+
+10.3 Pins
+---------
+
+West pins run from north to south as ID link, read request, scatter-add and
+read return. East pins run as pooled output in the north half, strobe and avail
+at the middle, and gradient input in the south half. AHB, clocks, reset and
+scan pins are on the north edge. The pin counts per edge are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge (um)
+   * - West
+     - ID 67, read request 40, read return 264, scatter-add 548
+     - 919
+     - 129
+   * - East
+     - Pooled output 259, strobe 1, gradient 259
+     - 519
+     - 129
+   * - North
+     - AHB 87, clocks and reset 3, scan 18
+     - 108
+     - 258
+
+The west edge is the fullest. At the 0.048 um pitch of M4 it has 2,687
+horizontal tracks, and at the 0.064 um pitch of M6 2,015, so its 919 pins fit
+on one layer at every second track.
+
+10.4 Routing over the macros
+----------------------------
+
+Signals use M1 to M7, and M8 and M9 carry the supply mesh and the block's
+supply pins. The macros block M1 to M4, so buses cross macros only on M5 to M7,
+and of these only M6 runs west to east. No more than half of the M6 tracks over
+a macro are planned for crossing signals. The budget for the partial-sum rows
+is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Height of a ``fakeregfile_128x64``
+     - 33.6 um
+   * - M6 tracks over it at 0.064 um, before straps
+     - 525
+   * - Half planned for crossings
+     - 262
+   * - BF16 nets of one slice, 32 out and 32 in
+     - 64
+   * - Nets over the eastmost macro of a row of four
+     - 256
+   * - Margin
+     - 6 tracks
+
+A slice sits at the west edge of its macro, so the eastmost macro of each row
+is crossed by the BF16 data of all four slices of the row. The margin is small.
+The few address and enable nets that the east units send to the slices must
+therefore pass in the channel between the rows rather than over the macros.
+The first placement's congestion map and the global-route overflow are the
+check of this budget.
+
+10.5 Power
+----------
+
+The grid is followpin rails on M1 and M2, straps on M5 and M6 across the rows
+and over the macros' M4 supply pins, and the mesh on M8 and M9, which carries
+the block's supply pins. Static IR drop is at most 2% per rail, with the macros
+at 3 mW per ``fakeram_256x64``, 2 mW per ``fakeram7_256x32``, 5 mW per
+``fakeram7_64x256`` and 3.5 mW per ``fakeregfile_128x64`` (54 mW for the 16),
+fed at the block's M9 supply pins.
+
+11 Throughput and latency
+=========================
+
+11.1 Batch period
+-----------------
+
+In steady state a batch's load overlaps the previous batch's last pass, so the
+period is the number of passes times the pass time. The period and the work
+that must fit in it are derived below. The pass time is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 8 lanes
+     - 4 lanes
+   * - Merge passes, log2(512 / lanes)
+     - 6
+     - 7
+   * - Passes x 520 cycles
+     - 3,120
+     - 3,640
+   * - Period with the sorter's pipeline latency
+     - about 3,150
+     - about 3,650
+   * - Required period
+     - 3,500
+     - 4,000
+   * - Margin
+     - 350 (10%)
+     - 350 (9%)
+   * - Window for the back end, from the end of a last pass to the start of
+       the next last pass, (passes - 1) x 520
+     - 2,600
+     - 3,120
+   * - Forward adds or backward combine reads, at most 512 x 4
+     - 2,048
+     - 2,048
+
+The return link carries at most 2,048 beats a batch at one a cycle, and a
+backward batch issues at most 2,048 scatter-add writes at one a cycle. Both fit
+in the window if the memory network accepts a scatter-add write in most
+cycles.
+
+11.2 Staging and the round trip
+-------------------------------
+
+Staging holds 32 rows of four beats (128 beats). A staging row is held from its
+read to its last add, for the round trip R plus about 9 cycles inside the
+block (issue, tag lookup and write, release, four adds, free), which is an
+estimate. With 32 rows in flight, a batch of 512 unique rows takes about
+16 x (R + 9) cycles, which must fit in the window of section 11.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 8 lanes
+     - 4 lanes
+   * - 512 unique rows at R = 128, 16 x 137
+     - 2,192
+     - 2,192
+   * - Window
+     - 2,600
+     - 3,120
+   * - Margin
+     - 408
+     - 928
+   * - Longest round trip that keeps the period, window / 16 - 9
+     - 153
+     - 186
+
+A batch with repeated rows issues fewer reads and is bound by its 2,048 adds
+instead. The throughput therefore holds for a round trip of up to 128 cycles,
+as required, with 25 cycles of round trip to spare at 8 lanes.
+
+11.3 Figures
+------------
+
+The testbench's workload run prints the figures below, which sign-off reads.
+No run has made them yet, so the values given are the derived ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 17 18
+
+   * - FIGURE line
+     - Meaning
+     - Bound
+     - Derived
+   * - ``batch_cycles``
+     - Mean core cycles per batch of 512 IDs over at least 8 batches in steady
+       state, forward and backward alternating
+     - 3,500 at 8 lanes, 4,000 at 4
+     - about 3,150 at 8, 3,650 at 4
+   * - ``sort_lanes``
+     - ``SORT_LANES`` as built
+     - 4 or 8
+     - 8 (default)
+   * - ``drain_latency_max``
+     - Most cycles from T (section 3.4) to the first pooled beat, over the
+       batches
+     - 7
+     - 6
+   * - ``drain_latency_min``
+     - Fewest such cycles
+     - Equal to the maximum
+     - 6
+
+The throughput bound assumes that the tensor core strobes and sends gradients
+as soon as the engine is ready for them.
+
+12 Known weaknesses
+===================
+
+The points below were found by reasoning on this specification and are not yet
+settled by a run.
+
+* The staging margin at 8 lanes is 25 cycles of round trip. A memory network
+  that is slower than 153 cycles on average lowers the throughput.
+* The M6 margin over the eastmost partial-sum macros is 6 tracks, and it holds
+  only if the slices' address and enable nets avoid the macros.
+* The timing figures that involve a macro rest on typical-only views, and the
+  hold plan of section 9.4 rests on their 50 ps hold.
+* The period assumes a memory network that accepts scatter-add writes in most
+  cycles. Back-pressure on ``west_sadd`` stretches a backward batch.
+* A core reset can stop a backward batch between the four writes of a row, so
+  memory may hold part of that batch's update.
+* Clearing the enable inside a batch stops the ID link in the middle of the
+  batch. The part received stays in the block and keeps the descriptors locked
+  until the enable is set again and the rest arrives.
