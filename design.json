@@ -1,0 +1,105 @@
+{
+  "top": "invar_emb",
+  "files": [
+    "rtl/emb_pkg.sv",
+    "rtl/emb_adder_array.sv",
+    "rtl/emb_ahb_slave.sv",
+    "rtl/emb_back.sv",
+    "rtl/emb_bitonic_sorter.sv",
+    "rtl/emb_clock_gate.sv",
+    "rtl/emb_control.sv",
+    "rtl/emb_dedup.sv",
+    "rtl/emb_dedup_map.sv",
+    "rtl/emb_drain.sv",
+    "rtl/emb_fp32_add.sv",
+    "rtl/emb_front.sv",
+    "rtl/emb_grad_ingress.sv",
+    "rtl/emb_id_ingress.sv",
+    "rtl/emb_psum_slice.sv",
+    "rtl/emb_regfile_128x64.sv",
+    "rtl/emb_reset_sync.sv",
+    "rtl/emb_run_merger.sv",
+    "rtl/emb_sram_256x32.sv",
+    "rtl/emb_sram_256x64.sv",
+    "rtl/emb_sram_64x256.sv",
+    "rtl/emb_staging.sv",
+    "rtl/emb_status_xfer.sv",
+    "rtl/emb_sync.sv",
+    "rtl/emb_translation.sv",
+    "rtl/invar_emb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "invar_emb_tb",
+    "files": [
+      "tb/emb_tb_pkg.sv",
+      "tb/invar_emb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=unique",
+      "+test=repeats",
+      "+test=hot_id",
+      "+test=bwd_then_fwd",
+      "+test=beat_order",
+      "+test=batch_order",
+      "+test=descriptor_lock",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=invalid_ids"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/emb_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/invar_emb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "batch_budget_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
