@@ -8,7 +8,7 @@ package emb_pkg;
     // Sizing
     // ------------------------------------------------------------------------
 
-    localparam int DEFAULT_SORT_LANES  = 8;
+    localparam int DEFAULT_SORT_LANES  = 4;
 
     // ------------------------------------------------------------------------
     // Descriptors
