@@ -91,7 +91,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/func.sdc",
-      "constraints/invar_emb.sdc"
+      "constraints/invar_emb.sdc",
+      "constraints/interfaces.sdc"
     ]
   },
   "goal": {

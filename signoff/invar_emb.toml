@@ -17,11 +17,11 @@ gds   = "build/invar_emb/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc", "constraints/invar_emb.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/invar_emb.sdc", "constraints/interfaces.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc", "constraints/invar_emb.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/invar_emb.sdc", "constraints/scan.sdc"]
 
 # ------------------------------------------------------------------
 # Macros

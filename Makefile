@@ -1,0 +1,141 @@
+# ------------------------------------------------------------------
+# Makefile   Invar-EMB library set and implementation flow
+# ------------------------------------------------------------------
+
+SHELL     := bash
+THREADS   := 8
+PYTHON    ?= python3
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+
+DESIGN    := invar_emb
+LIB       := build/lib
+RESULT    := build/$(DESIGN)
+REPORT    := $(RESULT)/reports
+LOG       := $(RESULT)/logs
+STAMP     := $(RESULT)/stamps
+
+FLOW_TCL  := flow/common.tcl
+FLOW_SDC  := constraints/flow.sdc constraints/invar_emb.sdc constraints/interfaces.sdc constraints/scan.sdc
+
+export THREADS
+
+.DELETE_ON_ERROR:
+.PHONY: all libs synth scan check-vt test-count-vt ci clean-flow FORCE
+
+all: place
+
+# ------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------
+
+# A stamp holds the hash of its stage's inputs and the stage's settings,
+# and is rewritten only when that hash changes. A stage depends on its
+# stamp alone, so it is redone when an input's content changes and not
+# when only its date does.
+$(STAMP)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS_$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Runs a tool with its output in a log, and adds the wall time to the end
+run = start=$$(date +%s); \
+      $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }; \
+      echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(2)
+
+# ------------------------------------------------------------------
+# Library set
+# ------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(FLOW_HOME)/platforms/asap7
+
+$(STAMP)/libs.sha: scripts/make_libs.py $(wildcard $(KIT)/lib/NLDM/* $(KIT)/lef/*.lef $(KIT)/gds/*.gds)
+
+$(LIB)/manifest.txt: $(STAMP)/libs.sha
+	$(PYTHON) scripts/make_libs.py --kit $(KIT) --out $(LIB)
+
+libs: $(LIB)/manifest.txt
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+ifneq ($(wildcard design.json),)
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
+else
+RTL := $(wildcard rtl/*.sv)
+endif
+
+SETTINGS_synth := SORT_LANES=$(SORT_LANES)
+export SORT_LANES
+
+$(STAMP)/synth.sha: flow/synth.tcl $(FLOW_TCL) $(RTL) $(LIB)/manifest.txt
+
+$(RESULT)/1_synth.v: $(STAMP)/synth.sha
+	@mkdir -p $(LOG)
+	@$(call run,$(YOSYS) -c flow/synth.tcl,$(LOG)/1_synth.log)
+
+synth: $(REPORT)/1_synth_vt.txt
+
+# ------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------
+
+$(STAMP)/scan.sha: flow/scan_swap.tcl $(FLOW_TCL) $(wildcard constraints/*.sdc) $(RESULT)/1_synth.v
+
+$(RESULT)/2_scan.odb $(RESULT)/2_scan.v &: $(STAMP)/scan.sha
+	@mkdir -p $(LOG)
+	@$(call run,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/scan_swap.tcl,$(LOG)/2_scan.log)
+
+scan: synth $(REPORT)/2_scan_vt.txt
+
+# ------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ------------------------------------------------------------------
+
+NETLISTS := $(RESULT)/1_synth.v $(RESULT)/2_scan.v
+
+include flow/backend.mk
+
+# ------------------------------------------------------------------
+# Vt check
+# ------------------------------------------------------------------
+
+# Every netlist the flow writes is counted by flavour, and any SLVT or
+# SRAM-Vt instance stops the build.
+$(REPORT)/%_vt.txt: $(RESULT)/%.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/count_vt.py $< --report $@
+
+check-vt: $(patsubst $(RESULT)/%.v,$(REPORT)/%_vt.txt,$(NETLISTS))
+
+# The count must refuse a netlist with one SLVT cell and one with a
+# line it cannot read.
+test-count-vt:
+	@out=$$($(PYTHON) scripts/count_vt.py tests/cases/vt_slvt.v 2>&1); status=$$?; \
+	  echo "$$out"; \
+	  test $$status -ne 0 && grep -q 'FAIL: 1 SLVT' <<< "$$out"
+	@out=$$($(PYTHON) scripts/count_vt.py tests/cases/vt_unparsed.v 2>&1); status=$$?; \
+	  echo "$$out"; \
+	  test $$status -ne 0 && grep -q 'is no cell instance' <<< "$$out"
+	@echo "count_vt refused both bad netlists"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The flow through global placement with its floorplan check, the
+# sign-off bench and the early sign-off on the placed database.
+ci: test-count-vt check-vt ci-place
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --early $(RESULT)/4_1_global_place.odb
+
+# ------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------
+
+clean-flow:
+	rm -rf $(RESULT)

@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# flow.sdc   clocks for the implementation stages
+# ------------------------------------------------------------------
+
+# Times in ps, capacitances in fF. Read before invar_emb.sdc.
+
+# The functional clocks with scan_en and scan_mode left free, so that
+# placement, the clock tree and repair see the scan paths as well as
+# the functional ones. Sign-off holds each mode by its own file.
+
+# ------------------------------------------------------------------
+# clk_core
+# ------------------------------------------------------------------
+
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+# ------------------------------------------------------------------
+# clk_fabric
+# ------------------------------------------------------------------
+
+create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold  8  [get_clocks clk_fabric]

@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# func.sdc   functional mode clocks and test controls
+# ------------------------------------------------------------------
+
+# Times in ps, capacitances in fF. Read before invar_emb.sdc.
+
+# ------------------------------------------------------------------
+# clk_core
+# ------------------------------------------------------------------
+
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+# ------------------------------------------------------------------
+# clk_fabric
+# ------------------------------------------------------------------
+
+create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
+
+# ------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------
+
+# Functional mode: the reset synchronizer is in use and every scan flop
+# and clock gate takes its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------
+
+# scan_in and scan_out carry nothing in functional mode, since every
+# flop takes its functional input. They get no budget here and are
+# bounded to one core period, with no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
