@@ -121,6 +121,8 @@ module emb_drain (
         end
     end
 
-    assign busy = avail || pending || active;
+    // A held strobe alone is no batch, so it leaves the core idle and the
+    // descriptors writable.
+    assign busy = avail || active;
 
 endmodule
