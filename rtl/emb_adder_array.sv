@@ -203,7 +203,6 @@ module emb_adder_array (
                         next_known    <= 1'b0;
                         fetch_pending <= 1'b1;
                         map_req       <= 1'b1;
-                        map_req_addr  <= next_index[8:0] + 9'd1;
                     end else begin
                         next_same_row <= 1'b0;
                     end
@@ -225,11 +224,15 @@ module emb_adder_array (
                     next_known    <= 1'b0;
                     fetch_pending <= 1'b1;
                     map_req       <= 1'b1;
-                    map_req_addr  <= row_slot + 9'd1;
                 end
             end
         end
     end
+
+    // Every map request reads the entry after the one just loaded into
+    // cur_index. The increment follows the register, since row_slot comes
+    // late through two table lookups in staging.
+    assign map_req_addr = cur_index + 9'd1;
 
     assign row_pop         = load_row;
     assign row_free        = row_ends;
@@ -318,16 +321,35 @@ module emb_adder_array (
     // ------------------------------------------------------------------------
 
     logic [127:0] entry_valid;
+    logic [3:0]   beat_valid;
+    logic [3:0]   beat_write;
+    logic [3:0]   beat_written;
     logic         forward_write;
     logic         forward_written;
+    logic         forward_valid;
 
     assign issue_valid  = issue_fwd || issue_combine;
     assign issue_write  = issue_fwd;
     assign issue_output = issue_combine && stream_last;
-    assign issue_entry  = issue_fwd ? {cur_sample, issue_beat} : {stream_sample, combine_beat};
 
-    assign forward_write   = stage_valid[4] && stage_write[4] && (stage_entry[4] == issue_entry);
-    assign forward_written = stage_valid[5] && stage_write[5] && (stage_entry[5] == issue_entry);
+    // The forward and combine sequencers never run together, so the entry
+    // is picked by the batch state and not by the late issue decision.
+    assign issue_entry  = fwd_run ? {cur_sample, issue_beat} : {stream_sample, combine_beat};
+
+    // Forward lookups are made for all four beats of the current sample
+    // and the issued beat picks one, which keeps the 128-entry valid map
+    // and the stage compares off the hazard and beat-choice logic.
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            beat_valid[b]   = entry_valid[{cur_sample, 2'(b)}];
+            beat_write[b]   = stage_valid[4] && stage_write[4] && (stage_entry[4] == {cur_sample, 2'(b)});
+            beat_written[b] = stage_valid[5] && stage_write[5] && (stage_entry[5] == {cur_sample, 2'(b)});
+        end
+    end
+
+    assign forward_write   = beat_write[issue_beat];
+    assign forward_written = beat_written[issue_beat];
+    assign forward_valid   = beat_valid[issue_beat];
 
     always_comb begin
         read_en   = issue_valid || drain_read;
@@ -341,7 +363,7 @@ module emb_adder_array (
             select_a = A_WRITE;
         end else if (forward_written) begin
             select_a = A_WRITTEN;
-        end else if (entry_valid[issue_entry]) begin
+        end else if (forward_valid) begin
             select_a = A_READ;
         end else begin
             select_a = A_ZERO;

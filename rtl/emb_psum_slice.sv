@@ -71,6 +71,9 @@ module emb_psum_slice (
     logic [63:0] operand_b;
     logic [63:0] staging_wide;
 
+    // Every slice keeps its own select registers, which synthesis would
+    // otherwise merge into one pair driving all eight slices' muxes.
+    (* keep *)
     always_ff @(posedge clk) begin
         select_a_q <= select_a;
         select_b_q <= select_b;
@@ -78,21 +81,22 @@ module emb_psum_slice (
 
     assign staging_wide = {staging_pair[31:16], 16'd0, staging_pair[15:0], 16'd0};
 
-    // Sums from the write stage and the stage after it stand in for a read
-    // that the macro cannot serve yet.
-    always_ff @(posedge clk) begin
+    // The operands stay unregistered here, since the adders take their
+    // first register stage in this cycle. Sums from the write stage and the
+    // stage after it stand in for a read that the macro cannot serve yet.
+    always_comb begin
         case (select_a_q)
-            A_READ:    operand_a <= read_data;
-            A_WRITE:   operand_a <= sum_pair;
-            A_WRITTEN: operand_a <= sum_written;
-            A_ZERO:    operand_a <= 64'd0;
+            A_READ:    operand_a = read_data;
+            A_WRITE:   operand_a = sum_pair;
+            A_WRITTEN: operand_a = sum_written;
+            A_ZERO:    operand_a = 64'd0;
         endcase
 
         // Minus zero starts a combine sum, since -0 + x is x for every x
         case (select_b_q)
-            B_STAGING: operand_b <= staging_wide;
-            B_WRITE:   operand_b <= sum_pair;
-            default:   operand_b <= {32'h8000_0000, 32'h8000_0000};
+            B_STAGING: operand_b = staging_wide;
+            B_WRITE:   operand_b = sum_pair;
+            default:   operand_b = {32'h8000_0000, 32'h8000_0000};
         endcase
     end
 
@@ -138,9 +142,14 @@ module emb_psum_slice (
         end
     endfunction
 
+    logic [31:0] pool_rounded;
+
+    // Both halves are rounded in the operand stage and held a cycle, so
+    // pool_capture still takes the entry read two cycles before it.
     always_ff @(posedge clk) begin
+        pool_rounded <= {round_bf16(operand_a[63:32]), round_bf16(operand_a[31:0])};
         if (pool_capture) begin
-            pool_pair <= {round_bf16(operand_a[63:32]), round_bf16(operand_a[31:0])};
+            pool_pair <= pool_rounded;
         end
     end
 

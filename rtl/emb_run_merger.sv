@@ -192,10 +192,16 @@ module emb_run_merger #(
     logic            pick_b;
     logic            read_now;
     logic [9:0]      read_pointer;
-    logic            run_tail;
+    logic            run_tail_a;
+    logic            run_tail_b;
+    logic            read_last_a;
+    logic            read_last_b;
+    logic            read_solo_a;
+    logic            read_solo_b;
+    logic [9:0]      read_next_a;
+    logic [9:0]      read_next_b;
     logic            read_last;
     logic            read_solo;
-    logic [9:0]      read_next;
     logic            pass_start;
     logic [9:0]      first_b;
     logic            push_a;
@@ -209,10 +215,21 @@ module emb_run_merger #(
     assign read_now     = want_a | want_b;
     assign read_pointer = pick_b ? pointer_b : pointer_a;
 
-    assign run_tail  = (read_pointer[7:0] & run_mask) == run_mask;
-    assign read_last = run_tail | (read_pointer + 10'd1 == batch_size);
-    assign read_solo = {read_pointer[9:8], read_pointer[7:0] | run_mask} + 10'd1 >= batch_size;
-    assign read_next = read_pointer + (run_tail ? {2'b00, run_mask} + 10'd2 : 10'd1);
+    // Each stream forms its own next pointer and flags, and the pick only
+    // selects among them, which keeps the compare with batch_size off the
+    // pointer adders.
+    assign run_tail_a  = (pointer_a[7:0] & run_mask) == run_mask;
+    assign read_last_a = run_tail_a | (pointer_a + 10'd1 == batch_size);
+    assign read_solo_a = {pointer_a[9:8], pointer_a[7:0] | run_mask} + 10'd1 >= batch_size;
+    assign read_next_a = pointer_a + (run_tail_a ? {2'b00, run_mask} + 10'd2 : 10'd1);
+
+    assign run_tail_b  = (pointer_b[7:0] & run_mask) == run_mask;
+    assign read_last_b = run_tail_b | (pointer_b + 10'd1 == batch_size);
+    assign read_solo_b = {pointer_b[9:8], pointer_b[7:0] | run_mask} + 10'd1 >= batch_size;
+    assign read_next_b = pointer_b + (run_tail_b ? {2'b00, run_mask} + 10'd2 : 10'd1);
+
+    assign read_last = pick_b ? read_last_b : read_last_a;
+    assign read_solo = pick_b ? read_solo_b : read_solo_a;
 
     // pass setup
     assign pass_start = take_batch | ((phase == MERGE) & pass_done);
@@ -231,9 +248,9 @@ module emb_run_merger #(
             pointer_a <= 10'd0;
             pointer_b <= first_b;
         end else if (read_now & pick_b) begin
-            pointer_b <= read_next;
+            pointer_b <= read_next_b;
         end else if (read_now) begin
-            pointer_a <= read_next;
+            pointer_a <= read_next_a;
         end
         fetch_b    <= pick_b;
         fetch_bank <= read_pointer[0];

@@ -151,7 +151,6 @@ module emb_staging (
     logic [1:0]   bank_write;
     logic [5:0]   bank_addr [0:1];
     logic [255:0] bank_data [0:1];
-    logic         read_bank;
 
     assign write_busy[0] = beat_valid && !beat_number[0];
     assign write_busy[1] = beat_valid && beat_number[0];
@@ -175,11 +174,19 @@ module emb_staging (
         );
     end
 
-    always_ff @(posedge clk) begin
-        read_bank <= read_beat[0];
-    end
+    // Each lane pair has its own copy of the bank select, kept apart in
+    // synthesis, since one register driving all 256 read-data muxes puts a
+    // deep buffer tree ahead of the adders' operand stage.
+    for (genvar m = 0; m < 8; m++) begin : g_read_select
+        logic read_bank;
 
-    assign read_data = bank_data[read_bank];
+        (* keep *)
+        always_ff @(posedge clk) begin
+            read_bank <= read_beat[0];
+        end
+
+        assign read_data[32 * m +: 32] = bank_data[read_bank][32 * m +: 32];
+    end
 
     assign busy = (in_use != '0);
 

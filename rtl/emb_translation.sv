@@ -78,7 +78,6 @@ module emb_translation (
     logic       fetch;
     logic [3:0] fetch_table;
     logic [3:0] table_d1;
-    logic [3:0] table_d2;
 
     // Table starts rise with the table number, so the last start at or
     // below the index names the table.
@@ -111,22 +110,29 @@ module emb_translation (
 
     always_ff @(posedge clk) begin
         table_d1 <= fetch_table;
-        table_d2 <= table_d1;
     end
 
     // ------------------------------------------------------------------------
     // Address forming on arrival
     // ------------------------------------------------------------------------
 
-    logic [31:0] row_base;
-    logic [31:0] grad_base;
+    logic [31:0] table_base;
     logic [32:0] row_addr;
     logic [33:0] grad_addr;
 
-    assign row_base  = core_desc_row_base[32 * table_d2 +: 32];
-    assign grad_base = core_desc_grad_base[32 * table_d2 +: 32];
-    assign row_addr  = {row_base, 1'b0} + {7'd0, map_entry[25:0]};
-    assign grad_addr = {grad_base, 2'b00} + {6'd0, map_entry[25:0], 2'b00};
+    // The base is selected a cycle ahead of its map entry and held, so the
+    // address add starts from a register and not from the 16-way select
+    // of the fabric's descriptor registers.
+    always_ff @(posedge clk) begin
+        if (pass) begin
+            table_base <= core_desc_grad_base[32 * table_d1 +: 32];
+        end else begin
+            table_base <= core_desc_row_base[32 * table_d1 +: 32];
+        end
+    end
+
+    assign row_addr  = {table_base, 1'b0} + {7'd0, map_entry[25:0]};
+    assign grad_addr = {table_base, 2'b00} + {6'd0, map_entry[25:0], 2'b00};
 
     // ------------------------------------------------------------------------
     // Walk queue
