@@ -99,6 +99,7 @@ scan: synth $(REPORT)/2_scan_vt.txt
 NETLISTS := $(RESULT)/1_synth.v $(RESULT)/2_scan.v
 
 include flow/backend.mk
+include flow/signoff.mk
 
 # ------------------------------------------------------------------
 # Vt check
@@ -127,11 +128,11 @@ test-count-vt:
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The flow through global placement with its floorplan check, the
-# sign-off bench and the early sign-off on the placed database.
-ci: test-count-vt check-vt ci-place
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(RESULT)/4_1_global_place.odb
+# Sign-off on the sources, the flow through global placement with its
+# floorplan check, the Vt counts and the early sign-off on the placed
+# database, each counted by scripts/run_ci.sh.
+ci:
+	THREADS=$(THREADS) bash scripts/run_ci.sh
 
 # ------------------------------------------------------------------
 # Housekeeping

@@ -272,11 +272,9 @@ zero.
 out of reset and re-armed (section 6.1), the synchronized enable is 1, fewer
 than four batches are held, and the ingress has room. A batch is held from the
 transfer of its first ID until it gives the partial-sum buffer up (section 2.7).
-``west_id_ready`` may fall in the middle of a batch. The count of held batches
-reaches the ready output through the ingress buffer, so ``west_id_ready`` can
-stay high for up to three cycles after the transfer that makes four batches
-held. IDs taken in those cycles wait in the ingress buffer, and the first ID of
-a further batch leaves it only once fewer than four batches are held.
+``west_id_ready`` may fall in the middle of a batch. It is low from the cycle
+after the transfer that makes four batches held, and it may stay low for a
+cycle or two after a batch gives the buffer up.
 
 2.3 Read requests and returns
 -----------------------------
@@ -594,9 +592,7 @@ address or resource, or states that the order is free.
    * - A strobe while a backward batch owns the partial-sum buffer
      - Held for the next forward batch.
    * - An ID while four batches are held
-     - ``west_id_ready`` is low from the fourth cycle after the transfer that
-       made four batches held, so no transfer takes place. IDs taken before
-       then wait in the ingress buffer.
+     - ``west_id_ready`` is low, so no transfer takes place.
    * - Gradient beats while a forward batch ahead in ID-link order holds the
        buffer
      - ``east_grad_ready`` is low until that batch has been drained.

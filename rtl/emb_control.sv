@@ -13,6 +13,7 @@ module emb_control
     output logic [STATUS_WIDTH-1:0] status_counters,
 
     output logic                    id_accept_en,
+    output logic                    id_last_slot,
     output logic                    map_free,
     input  logic                    batch_open,
     input  logic                    batch_open_pass,
@@ -159,6 +160,9 @@ module emb_control
     // The buffer belongs to the oldest batch in the queue. Its adds or its
     // combine may run only while that batch is also the one in the map.
     assign head_valid_next    = queue_count_next != '0;
+
+    // At most one free place in the pass queue after this cycle
+    assign id_last_slot       = queue_count_next >= QUEUE_FULL - QUEUE_COUNT_WIDTH'(1);
     assign head_backward_next = queue_pass_next[queue_head_next];
     assign head_in_map_next   = map_loaded_next & (map_slot_next == queue_head_next);
 

@@ -14,6 +14,7 @@ module emb_front #(
     input  logic             west_id_last,
 
     input  logic             id_accept_en,
+    input  logic             id_last_slot,
     input  logic [15:0]      desc_valid,
     input  logic [16*27-1:0] desc_rows,
     input  logic             map_free,
@@ -53,6 +54,7 @@ module emb_front #(
         .west_id_data     (west_id_data),
         .west_id_last     (west_id_last),
         .id_accept_en     (id_accept_en),
+        .id_last_slot     (id_last_slot),
         .desc_valid       (desc_valid),
         .desc_rows        (desc_rows),
         .batch_open       (batch_open),

@@ -12,6 +12,7 @@ module emb_id_ingress (
     input  logic             west_id_last,
 
     input  logic             id_accept_en,
+    input  logic             id_last_slot,
     input  logic [15:0]      desc_valid,
     input  logic [16*27-1:0] desc_rows,
 
@@ -55,13 +56,49 @@ module emb_id_ingress (
     // input reaches no more than the two occupancy flops.
     assign skid_may_fill = ~main_free & (skid_valid | west_id_ready);
 
+    // ------------------------------------------------------------------------
+    // Port framing and batch count
+    // ------------------------------------------------------------------------
+
+    // A batch is counted from the transfer of its first ID. Ready falls at
+    // that transfer when it takes the last free place in the pass queue,
+    // because control sees the new batch only a cycle later.
+    logic [8:0] port_count;
+    logic       port_first;
+    logic       first_taken;
+    logic       queue_filling;
+
+    assign port_first    = port_count == 9'd0;
+    assign first_taken   = accept & port_first;
+    assign queue_filling = (first_taken | batch_open) & id_last_slot;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            port_count      <= 9'd0;
+            batch_open      <= 1'b0;
+        end else begin
+            batch_open      <= first_taken;
+            if (accept & (west_id_last | (port_count == 9'd511))) begin
+                port_count <= 9'd0;
+            end else if (accept) begin
+                port_count <= port_count + 9'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (first_taken) begin
+            batch_open_pass <= west_id_data[63];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             main_valid    <= 1'b0;
             skid_valid    <= 1'b0;
             west_id_ready <= 1'b0;
         end else begin
-            west_id_ready <= id_accept_en & ~skid_may_fill;
+            west_id_ready <= id_accept_en & ~skid_may_fill & ~queue_filling;
             if (main_free) begin
                 main_valid <= skid_valid | accept;
                 skid_valid <= 1'b0;
@@ -93,7 +130,6 @@ module emb_id_ingress (
     logic        first_id;
     logic        end_id;
     logic        advance;
-    logic        open_ok;
     logic        select_valid;
     logic [34:0] select_key;
     logic [26:0] select_row;
@@ -110,22 +146,17 @@ module emb_id_ingress (
     assign end_id   = main_last | (id_count == 9'd511);
 
     // The select and check registers move together whenever the check
-    // register is free. A batch's first ID waits for id_accept_en, and never
-    // follows another batch_open directly, so control has a cycle to stop a
-    // full pass queue.
+    // register is free.
     assign advance  = ~sort_valid | sort_ready;
-    assign open_ok  = in_batch | (id_accept_en & ~batch_open);
-    assign main_pop = main_valid & advance & open_ok;
+    assign main_pop = main_valid & advance;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             in_batch         <= 1'b0;
             id_count         <= 9'd0;
             select_valid     <= 1'b0;
-            batch_open       <= 1'b0;
             id_framing_error <= 1'b0;
         end else begin
-            batch_open       <= main_pop & first_id;
             id_framing_error <= main_pop & (id_count == 9'd511) & ~main_last;
             if (advance) begin
                 select_valid <= main_pop;
@@ -177,8 +208,6 @@ module emb_id_ingress (
             sort_pass <= select_pass;
         end
     end
-
-    assign batch_open_pass = batch_pass;
 
     assign busy = main_valid | skid_valid | select_valid | sort_valid | in_batch;
 

@@ -84,6 +84,7 @@ module invar_emb
     logic [TABLES*BASE_WIDTH-1:0]        core_desc_grad_base;
 
     logic                                id_accept_en;
+    logic                                id_last_slot;
     logic                                map_free;
     logic                                batch_open;
     logic                                batch_open_pass;
@@ -176,6 +177,7 @@ module invar_emb
         .core_active         (core_active),
         .status_counters     (core_status),
         .id_accept_en        (id_accept_en),
+        .id_last_slot        (id_last_slot),
         .map_free            (map_free),
         .batch_open          (batch_open),
         .batch_open_pass     (batch_open_pass),
@@ -211,6 +213,7 @@ module invar_emb
         .west_id_data     (west_id_data),
         .west_id_last     (west_id_last),
         .id_accept_en     (id_accept_en),
+        .id_last_slot     (id_last_slot),
         .desc_valid       (desc_valid),
         .desc_rows        (desc_rows),
         .map_free         (map_free),

@@ -26,10 +26,12 @@ module invar_emb_tb;
     localparam int READ_HOLD      = 1024;
     localparam int RESET_RELEASE  = 2;
     localparam int RESET_ASSERT   = 3;
+    localparam int BYPASS_RELEASE = 0;
+    localparam int BYPASS_ASSERT  = 1;
     localparam int ROUND_TRIP_MAX = 128;
     localparam int ENABLE_SLACK   = 8;
     localparam int HELD_MAX       = 4;
-    localparam int READY_LAG      = 3;
+    localparam int READY_LAG      = 0;
     localparam int STALL_LIMIT    = 40000;
     localparam int CYCLE_LIMIT    = 400000;
 
@@ -430,6 +432,8 @@ module invar_emb_tb;
     longint  reset_rise         = -1;
     logic    core_in_reset      = 1'b1;
     longint  read_hold_until    = 0;
+    int      reset_release      = RESET_RELEASE;
+    int      reset_assert       = RESET_ASSERT;
 
     // figures
     int      latency_min_seen   = 1 << 30;
@@ -776,7 +780,7 @@ module invar_emb_tb;
         fresh_mode = 1'b1;
         fresh_next = 0;
         arm_state = ctrl_enable ? ARM_WAIT_LOW : ARM_WAIT_HIGH;
-        read_hold_until = reset_rise + RESET_RELEASE + READ_HOLD;
+        read_hold_until = reset_rise + reset_release + READ_HOLD;
         first_read_after_reset = -1;
     endfunction
 
@@ -851,7 +855,7 @@ module invar_emb_tb;
             fresh_checked++;
         end
         if (reset_rise >= 0 && first_read_after_reset < 0) begin
-            first_read_after_reset = cycle - reset_rise - RESET_RELEASE;
+            first_read_after_reset = cycle - reset_rise - reset_release;
             $display("first read %0d cycles after the core reset", first_read_after_reset);
         end
         tag_out[tag]   = 1'b1;
@@ -1040,18 +1044,18 @@ module invar_emb_tb;
         if (rst_prev && !rst_core_n) reset_fall = cycle;
         if (!rst_prev && rst_core_n && reset_count == 0) reset_rise = cycle;
         rst_prev = rst_core_n;
-        if (!core_in_reset && reset_fall > reset_rise && cycle == reset_fall + RESET_ASSERT) begin
+        if (!core_in_reset && reset_fall > reset_rise && cycle == reset_fall + reset_assert) begin
             core_in_reset = 1'b1;
             abandon_all();
         end
-        if (core_in_reset && reset_rise > reset_fall && cycle == reset_rise + RESET_RELEASE) begin
+        if (core_in_reset && reset_rise > reset_fall && cycle == reset_rise + reset_release) begin
             core_in_reset = 1'b0;
             restart_after_reset();
         end
         if (stale_next && !core_in_reset) expect_stale++;
         stale_next = 1'b0;
 
-        if (core_in_reset && cycle >= reset_fall + RESET_ASSERT) begin
+        if (core_in_reset && cycle >= reset_fall + reset_assert) begin
             if (west_id_ready || east_grad_ready || west_rreq_valid || west_sadd_valid
                 || east_pool_valid || east_pool_avail)
                 fail($sformatf("core outputs active in reset (id_ready %b grad_ready %b rreq %b sadd %b pool %b avail %b)",
@@ -1105,7 +1109,7 @@ module invar_emb_tb;
         end
         if (west_rreq_valid && !core_in_reset && cycle < read_hold_until)
             fail($sformatf("read request %0d cycles after the core reset, inside the %0d-cycle hold",
-                           cycle - reset_rise - RESET_RELEASE, READ_HOLD));
+                           cycle - reset_rise - reset_release, READ_HOLD));
         rreq_waiting   = west_rreq_valid && !west_rreq_ready;
         rreq_addr_held = west_rreq_addr;
         rreq_tag_held  = west_rreq_tag;
@@ -1300,13 +1304,13 @@ module invar_emb_tb;
         end
 
         // memory model
-        if (releasing(0)) begin
-            // first cycle after rst_core_n rises, still inside the synchronizer
-            drive_bogus_beat();
-        end else if (releasing(RESET_RELEASE)) begin
+        if (releasing(reset_release)) begin
             // first cycle out of reset, for a row that is not outstanding
             drive_bogus_beat();
             stale_next = 1'b1;
+        end else if (releasing(0)) begin
+            // first cycle after rst_core_n rises, still inside the synchronizer
+            drive_bogus_beat();
         end else if (core_in_reset) begin
             west_rrsp_valid <= 1'b0;
         end else begin
@@ -1331,7 +1335,7 @@ module invar_emb_tb;
 
         // tensor core: strobes
         east_drain_strobe <= 1'b0;
-        if (releasing(0) || releasing(RESET_RELEASE) || releasing(RESET_RELEASE + 1)) begin
+        if (releasing(0) || releasing(reset_release) || releasing(reset_release + 1)) begin
             east_drain_strobe <= 1'b1;
         end else if (strobe_after_last && !core_in_reset) begin
             east_drain_strobe <= 1'b1;
@@ -1359,7 +1363,7 @@ module invar_emb_tb;
         end
 
         // tensor core: gradients
-        if (releasing(0) || releasing(RESET_RELEASE)) begin
+        if (releasing(0) || releasing(reset_release)) begin
             east_grad_valid <= 1'b1;
             east_grad_data  <= {8{$urandom}};
             east_grad_last  <= 1'b0;
@@ -1712,6 +1716,44 @@ module invar_emb_tb;
         // during the gradients of batch 8
         while (!(batch_grads[8] >= 40 || batch_finished[8])) core_cycles(1);
         core_reset_at(30, n_batches, 0);
+
+        // idle, with the synchronizer bypassed
+        wait_settled();
+        core_reset_bypassed(20);
+    endtask
+
+    // With scan_mode at 1 the core reset follows rst_core_n, so the core is
+    // reset at the first edge that samples the port low and runs from the
+    // first edge that samples it high. scan_en stays at 0, as in a capture
+    // cycle, so the clock gates keep their function.
+    task automatic core_reset_bypassed(input int length);
+        int waited;
+        @(negedge clk_core);
+        scan_mode     = 1'b1;
+        reset_assert  = BYPASS_ASSERT;
+        reset_release = BYPASS_RELEASE;
+        core_cycles(4);
+        core_reset_request = length;
+        while (!core_in_reset) @(negedge clk_core);
+        while (core_in_reset) @(negedge clk_core);
+
+        // status handshake and re-arm, both with scan_mode still at 1
+        check_counters("after a core reset with scan_mode at 1");
+        fabric_edge();
+        ahb_queue(1'b1, REG_CTRL, 32'h0);
+        ahb_queue(1'b1, REG_CTRL, 32'h1);
+        ahb_run();
+        waited = 0;
+        while (!west_id_ready && waited < 32) begin
+            core_cycles(1);
+            waited++;
+        end
+        if (!west_id_ready) fail("west_id_ready stays low after the re-arm with scan_mode at 1");
+
+        @(negedge clk_core);
+        scan_mode     = 1'b0;
+        reset_assert  = RESET_ASSERT;
+        reset_release = RESET_RELEASE;
     endtask
 
     task automatic scenario_backpressure();
