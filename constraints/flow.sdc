@@ -23,3 +23,14 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
 set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
+
+# ------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------
+
+# scan_mode only selects the reset synchronizer's bypass, which sign-off
+# times in shift at the shift period. Left free here, it made the
+# reset gating of the ready and valid outputs a false path from an input
+# at the functional period, so it is held at its functional value.
+set_case_analysis 0 [get_ports scan_mode]
+

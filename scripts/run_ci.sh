@@ -45,7 +45,7 @@ step vt_count make check-vt
 step floorplan_refuses make test-check-floorplan
 
 # Constraints and taps on the placed database
-step signoff_early signoff run signoff/invar_emb.toml --early build/invar_emb/4_1_global_place.odb \
+step signoff_early signoff run signoff/invar_emb.toml --early build/invar_emb/4_2_global_stitched.odb \
     -j "$threads"
 
 echo "$passed passed, $failed failed"

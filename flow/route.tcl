@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------
+# route.tcl   global route, repair, antennas and detailed route
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_libraries {slow fast}
+read_db $result_dir/6_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_thread_count $threads
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+foreach cell $dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------
+
+# Signals stay on M2 to M7, since M8 and M9 carry the supply mesh. M1
+# holds the cell pins and rails. Clocks start at M4, above the pin
+# access of the dense cell rows.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# A quarter of every layer is held back for detailed routing and for
+# the buses that cross the partial-sum rows on M6.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+tee -file $report_dir/7_global_route.txt {
+    global_route \
+        -congestion_iterations   50 \
+        -congestion_report_file  $report_dir/7_congestion.rpt \
+        -verbose
+}
+
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+set cells_before [llength [$block getInsts]]
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Setup was repaired over every endpoint after the tree. Here only the
+# worst fifth is taken again, which bounds the run time.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 20
+repair_timing -hold  -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+estimate_parasitics -global_routing
+set cells_after [llength [$block getInsts]]
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The kit has no diode cell, so the repair may only move wires to
+# higher layers.
+repair_antennas -jumper_only -iterations 3
+check_antennas -report_file $report_dir/7_antennas_global.txt
+
+set report [open $report_dir/7_global_route_repair.txt w]
+puts $report "cells before repair   $cells_before"
+puts $report "cells after repair    $cells_after"
+close $report
+report_worst_slack -max   >> $report_dir/7_global_route_repair.txt
+report_worst_slack -min   >> $report_dir/7_global_route_repair.txt
+report_tns                >> $report_dir/7_global_route_repair.txt
+
+write_guides $result_dir/7_route.guide
+write_db $result_dir/7_global_route.odb
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+detailed_route \
+    -output_drc  $report_dir/7_route_drc.rpt \
+    -verbose     1
+
+check_antennas -report_file $report_dir/7_antennas.txt
+
+write_db $result_dir/7_route.odb
