@@ -10,12 +10,20 @@ by working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and its area, pin, timing and routing budgets. Each fault found
 is listed below with its failing case, its severity, the fix now in the
 Invar-EMB Specification or the Invar-EMB Interface, and the testbench run or
-flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
-None of these runs exists yet, so each is marked planned.
+flow run that covers it.
+
+Testbench runs are named by their ``+test`` plusarg. All 11 runs passed in the
+sign-off run of commit 41c88fd with the lock, design, bench, mutants and
+coverage checks. The bench passed all 15 of its items, coverage reached 100% of
+lines and 99.8% of branches, and 46 of 50 mutants were caught (28 of 30 against
+a bar of 26, and 18 of 20 control mutants against a bar of 14). The four
+surviving mutants are open and need better tests. A row below says that a run
+passes at commit 41c88fd only for what that run checks. Flow runs are named by
+their run record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 8 32 24
+   :widths: 4 30 8 28 30
 
    * - No.
      - Failing case
@@ -33,8 +41,12 @@ None of these runs exists yet, so each is marked planned.
        row, and 16 table start registers) and stays with its batch, so reads and
        the combine trail the sort by up to one period. A table has at most
        2^26 rows.
-     - ``workload`` and ``unique``, with ``batch_cycles`` against its bound
-       (planned)
+     - ``workload`` sends 12 batches of 512 IDs with no repeated row, forward
+       and backward alternating, with read round trips of up to 128 cycles.
+       It gives ``batch_cycles`` of 3,628 against the bound of 4,000 at 4
+       lanes and passes at commit 41c88fd. ``unique`` passes at commit 41c88fd
+       with bit-exact sums and measures no period. Sign-off's goal check of
+       ``batch_cycles`` has not been run.
    * - 2
      - Each sample names its rows twice, or one ID is repeated 512 times. Two
        adds to one partial-sum entry were issued a cycle apart, forwarding
@@ -44,7 +56,11 @@ None of these runs exists yet, so each is marked planned.
      - Staging releases a row only when its four beats are in, and the adds run
        per ID with the four beats in turn, so adds to one entry are at least
        four cycles apart.
-     - ``repeats`` and ``hot_id``, cycles and bit-exact sums (planned)
+     - ``repeats`` (each sample names its rows two to four times) and
+       ``hot_id`` (one ID 512 times, and one row 256 times in each of two
+       samples) pass at commit 41c88fd with bit-exact pooled beats and
+       scatter-adds. Neither run measures the batch period, which only the
+       bench's watchdog bounds.
    * - 3
      - A backward batch B1 followed by a forward batch F2. The gradient writes
        filled the buffer, only a drain cleared the valid map, and F2's first
@@ -52,7 +68,10 @@ None of these runs exists yet, so each is marked planned.
      - high
      - Gradient writes set the valid map, and the map is cleared after the last
        gradient read, before the buffer passes on.
-     - ``bwd_then_fwd``, F2's pooled rows against the model (planned)
+     - ``bwd_then_fwd`` passes at commit 41c88fd. A forward batch that names
+       only samples 0 to 15 follows a backward batch that wrote all 32
+       samples, and every pooled beat, the unwritten samples included, is
+       compared with the model.
    * - 4
      - Rows A to D of one sample with lane values 1.0, 2^-8, 2^-24 and 2^-24,
        whose beats 0 and 1 return with the rows in different orders. The BF16
@@ -61,7 +80,10 @@ None of these runs exists yet, so each is marked planned.
      - medium
      - With whole rows released (row 2), adds run in the order in which rows
        complete in staging, and the testbench gives that order to the model.
-     - ``beat_order``, bit exact (planned)
+     - ``beat_order`` passes at commit 41c88fd. Its scripted batches carry
+       these values with beats 0 and 1 returned in different row orders, and
+       every pooled beat is compared bit exact with the model in completion
+       order.
    * - 5
      - IDs sent as F1, F2, B1. F2's sums hold the partial-sum buffer until its
        strobe and B1's gradients wait for the buffer. A tensor core that
@@ -69,7 +91,9 @@ None of these runs exists yet, so each is marked planned.
      - medium
      - The buffer is given to batches in ID-link order, and the interface
        requires the tensor core to drain and send gradients in that order.
-     - ``batch_order``, in the orders F1 B1 F2 B2 and F1 F2 B1 B2 (planned)
+     - ``batch_order`` passes at commit 41c88fd, with batches sent as
+       F1 B1 F2 B2 and then F3 F4 B3 B4 and the tensor-core model keeping the
+       stated order.
    * - 6
      - The enable is cleared and a descriptor written in the next AHB transfer
        while translation reads it, or a fabric reset clears the descriptors in
@@ -80,8 +104,13 @@ None of these runs exists yet, so each is marked planned.
        is set or the core reports itself active through a synchronizer. A
        fabric reset keeps the descriptors, and the core finishes the batches
        that it holds.
-     - ``descriptor_lock`` (ERROR, addresses unchanged) and ``fabric_reset``
-       (the batch completes with the old addresses) (planned)
+     - ``descriptor_lock`` passes at commit 41c88fd. Descriptor writes while a
+       batch reads, and a write in the transfer after the enable is cleared,
+       get ERROR and leave the descriptors unchanged. A fabric reset while the
+       second batch reads leaves that batch to finish with every read address
+       checked against the old descriptors, and no new batch is taken until
+       the enable is set. The fabric reset once planned as a run of its own is
+       part of this run.
    * - 7
      - The master's first write after HRESETn rises arrives while a two-stage
        synchronizer still holds the register bank in reset, and is lost.
@@ -90,8 +119,13 @@ None of these runs exists yet, so each is marked planned.
      - The fabric domain uses ``ahb_hresetn`` directly, since its release is
        synchronous to ``clk_fabric``, and ``ahb_hreadyout`` is high during
        reset.
-     - ``fabric_reset``, a write and a read in the first cycle after
-       ``ahb_hresetn`` rises (planned)
+     - ``descriptor_lock`` passes at commit 41c88fd. After a fabric reset with
+       the core idle, a descriptor write starts in the first cycle after
+       ``ahb_hresetn`` rises and its read in the next. After a fabric reset in
+       mid-batch, a status read starts in that cycle and is followed by a
+       descriptor write, which gets ERROR. Every run checks that
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` low in each fabric reset
+       from its second edge on.
    * - 8
      - The tensor core drops ready at beat 10 with four beats in flight, which
        are lost, or holds ready low after its strobe, which pushes the first
@@ -99,8 +133,12 @@ None of these runs exists yet, so each is marked planned.
      - high
      - The pooled output has no ready. The strobe commits the tensor core to
        128 beats at one a cycle.
-     - All runs check 128 consecutive beats and the same latency for each
-       batch, ``backpressure`` covers the other links (planned)
+     - Every run checks that each drain sends 128 consecutive beats and that
+       its first beat comes exactly 6 cycles after the later of strobe and
+       avail. ``backpressure`` throttles the other links (gaps in 30% of
+       cycles on the ID and gradient links, read requests taken in 55% and
+       scatter-adds in 45% of cycles, round trips drawn from 1 to 127
+       cycles). All pass at commit 41c88fd.
    * - 9
      - A core reset while the status acknowledge is high. The fabric's next
        request sees the old acknowledge through the synchronizer and reads
@@ -108,8 +146,12 @@ None of these runs exists yet, so each is marked planned.
      - medium
      - After a reset of either side, that side starts a new request only after
        it has seen the other side's signal low through its synchronizer.
-     - ``core_reset``, a status read during the reset and in the first cycles
-       after it (planned)
+     - ``core_reset`` passes at commit 41c88fd. In each of its three core
+       resets in mid-traffic, a status read during the reset and one in the
+       first fabric cycle after it must return a completed snapshot. As built,
+       the core side of the status crossing has no reset, so a core reset
+       cannot cut a handshake short. The resets fall where the traffic puts
+       them and are not aimed at a high acknowledge.
    * - 10
      - All eight partial-sum macros face west, with the drain and gradient
        ingress east. Each row of four macros has about 552 nets crossing it,
@@ -120,8 +162,9 @@ None of these runs exists yet, so each is marked planned.
        edge of its macro, so only BF16 data crosses east (256 nets over the
        eastmost macro of a row). No more than half of the M6 tracks over a
        macro are planned for crossings.
-     - Congestion map of the first placement and global-route overflow, in its
-       run record (planned)
+     - Global route of the full first placement gave no overflow, with 21% of
+       the routing resources used overall, 34% on M2 and 32% on M6 (run r03).
+       Detailed routing has not been run.
    * - 11
      - The macro views are typical only, so their 50 ps hold applies at FF,
        where a scan flop's clock-to-output is 32 to 42 ps. With 8 ps of
@@ -131,8 +174,8 @@ None of these runs exists yet, so each is marked planned.
      - The macro clock pins are scheduled about 30 ps ahead of the register
        tree, and the hold buffers that remain are counted in the size
        estimate.
-     - Hold at FF after clock tree synthesis, with the hold-buffer count, in
-       its run record (planned)
+     - Not run yet. No clock tree has been built, so hold at FF and the
+       hold-buffer count are open.
    * - 12
      - Taking the insertion delay (about 0.40 ns) out of the 0.521 ns left
        inside for a west output leaves 24 ps.
@@ -140,15 +183,19 @@ None of these runs exists yet, so each is marked planned.
      - No design change. The port budgets count from the mean clock arrival at
        the registers, so the insertion delay cancels, and the port registers
        are bounded to 5% of the period from that mean.
-     - Port-register skew after clock tree synthesis, and the port budget and
-       clock checks of sign-off (planned)
+     - Not run yet. No clock tree has been built, and the port budget and
+       clock checks of sign-off have not been run.
    * - 13
      - About 12,700 flops and 37,300 other cells with the macros come to 54 to
        55% of a 250 x 125 um outline, not 52%.
      - medium
      - The trial outline is about 258 x 129 um, and the outline is derived
        again from the synthesized area at RTL freeze.
-     - Utilization reported by the floorplan stage at each synthesis (planned)
+     - The floorplan stage sized the core from the scan netlist (12,521 um2 of
+       cells and 8,871 um2 of macros) at 287.28 x 143.64 um, and its check
+       gave 51.8% against 52% (run r03). The trial outline would have been
+       64% on this netlist. The arithmetic is in the Invar-EMB Specification,
+       section 10.1.
 
 2 Review of the revised architecture
 ====================================
@@ -158,7 +205,7 @@ were found. They are listed below with their fixes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 8 32 24
+   :widths: 4 30 8 28 30
 
    * - No.
      - Failing case
@@ -177,8 +224,11 @@ were found. They are listed below with their fixes.
        A descriptor write gets ERROR while the enable is set, while
        ``core_active`` is seen high, or while an enable just set has not yet
        been seen as ``core_active``.
-     - ``descriptor_lock``, a descriptor write directly after the enable is set
-       and directly after it is cleared (planned)
+     - ``descriptor_lock`` passes at commit 41c88fd. A descriptor write right
+       after an enable pulse (set, then cleared in the next transfer) gets
+       ERROR, as does one right after the enable is cleared in mid-batch. An
+       enable set while the core is in reset keeps the lock until the core
+       has seen it.
    * - 15
      - A core reset in the middle of a batch. The sender goes on with the rest
        of the batch, which the core takes as a new batch, and the tensor core
@@ -190,8 +240,16 @@ were found. They are listed below with their fixes.
        enable so that the senders restart at a batch boundary. No read is
        issued for 1,024 cycles, and beats for rows that are not outstanding are
        dropped and counted.
-     - ``core_reset``, an access on each core port in the first cycle after
-       the reset and the stale-beat count (planned)
+     - ``core_reset`` passes at commit 41c88fd. It resets the core during the
+       reads of one batch, the scatter-adds of another and the gradients of a
+       third, and once while idle with ``scan_mode`` at 1. In the first cycle
+       after ``rst_core_n`` rises and in the first cycle after the reset ends,
+       the bench offers an ID, a read beat, a drain strobe and a gradient
+       beat. It checks that no output moves in reset, that no read comes
+       within 1,024 cycles (the first came after 1,025), that
+       ``west_id_ready`` and ``east_grad_ready`` stay low until the enable has
+       been seen low and then high, and the stale-beat and ignored-strobe
+       counts.
    * - 16
      - After power-up the descriptors, which have no reset, hold random values.
        A table that software does not use may come up valid, and its IDs are
@@ -201,8 +259,9 @@ were found. They are listed below with their fixes.
        write all 16 descriptors, with valid at 0 for unused tables, before the
        first enable. The block cannot tell a descriptor that was not
        written, so the rule is the software's.
-     - All runs write random values into all descriptors before the real
-       ones (planned)
+     - Every run writes random values into all 48 descriptor registers and
+       reads them back before it writes the real ones, and every run passes at
+       commit 41c88fd. No run can check that software keeps the rule.
    * - 17
      - A tensor core strobes twice before a batch's sums are complete. The
        number of strobes that the block holds was not defined, so the block
@@ -212,4 +271,83 @@ were found. They are listed below with their fixes.
      - At most one strobe is held. A strobe that arrives while one is held, or
        while a drain runs, is ignored and counted, and the tensor core must not
        strobe again before it has seen ``east_pool_last``.
-     - ``backpressure``, double strobes and the ignored-strobe count (planned)
+     - ``backpressure`` passes at commit 41c88fd. It strobes six times while a
+       strobe is held or a drain runs and four times in the cycle of
+       ``east_pool_last``, and checks the ignored-strobe count (10) and the
+       latency of every drain that follows.
+
+3 Findings during implementation
+================================
+
+The faults below were found while the design was built and run. They are
+listed in the same form, with the commit or run that fixed each, or the reason
+why it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The synthesized block at ``SORT_LANES`` of 4 has 91,582 cells and
+       15,101 flops, about 1.8 times the planned 50,000 placed instances. The
+       plan did not count the scatter-add queue of eight 512-bit words, the
+       port registers (about 1,400 flops) or the width of 16 pipelined FP32
+       lanes, and about 8,000 of the cells are buffers that synthesis puts in
+       and placement sizes again (run r01). The timing rebalance of run r02
+       added 1,059 cells and 678 flops.
+     - medium
+     - None. Four sort lanes instead of eight saved about 9,100 cells (run
+       r01), and the outline was derived from the real netlist (row 13). The
+       miss is open.
+     - Synthesis summaries of runs r01 and r02.
+   * - 19
+     - Control counted a batch only when its first ID left the ingress buffer.
+       ``west_id_ready`` therefore stayed high for up to three cycles after
+       the transfer that made four batches held, and rose again too early
+       after a batch gave the buffer up.
+     - medium
+     - Ingress frames batches at the port. It pulses ``batch_open`` at the
+       transfer of a batch's first ID and drops ``west_id_ready`` at the same
+       edge when that transfer fills the pass queue (commit 41c88fd). The
+       interface had allowed the lag at commit add8f6e and states the exact
+       rule again.
+     - The ready check of every run, which fails when ``west_id_ready`` is
+       high in any cycle after four batches are held. It found the fault and
+       passes at commit 41c88fd.
+   * - 20
+     - A drain strobe held with no batch in the block counted as busy. It kept
+       ``core_active`` high, so the descriptors stayed locked until a forward
+       batch used the strobe.
+     - medium
+     - A held strobe no longer counts as busy. Only complete sums that wait
+       or a drain that runs keep the drain busy (commit add8f6e).
+     - ``descriptor_lock``, which strobes in the first cycles after a core
+       reset and then expects STATUS to show the lock without active. It found
+       the fault and passes at commit 41c88fd.
+   * - 21
+     - The flow's constraints left ``scan_mode`` free. The reset gating of the
+       ready and valid outputs then became a path from an input port through
+       the synchronizer bypass at the functional period, and placement showed
+       it at -282.8 ps on five endpoints. The path is false, because the
+       bypass is only used in scan.
+     - low
+     - The flow's constraints hold ``scan_mode`` at 0, as the ``func`` mode's
+       constraints for sign-off already did (commit 6f5cc5e). The bypass is
+       timed in ``shift``.
+     - Placed timing in run r03.
+   * - 22
+     - The staging macros in the south-west feed the adder slices in the
+       centre with no register on the way. After placement this path had
+       -74.3 ps of slack at SS.
+     - medium
+     - A ``repair_timing`` pass after ``repair_design`` brings the placed
+       worst slack to +14.7 ps with no failing path (run r03). No design
+       change has been made, and the margin is small before the clock tree
+       and routing.
+     - Placed timing in run r03. Timing after the clock tree and routing has
+       not been run, so the path is open.

@@ -7,8 +7,10 @@ Invar-EMB Specification
 
 Invar-EMB (top module ``invar_emb``) is the embedding gather and gradient
 scatter engine of an AI training accelerator. It is one flat block in ASAP7,
-built from LVT and RVT cells only, with 16 SRAM macros and about 50,000 placed
-instances. The core runs at 900 MHz on ``clk_core``. A 32-bit AHB-Lite slave on
+built from LVT and RVT cells only, with 16 SRAM macros. It was planned at about
+50,000 placed instances, but the synthesized design has 91,582 cells (runs r01
+and r02). The miss is listed as open in the Invar-EMB Design Review, section
+3. The core runs at 900 MHz on ``clk_core``. A 32-bit AHB-Lite slave on
 ``clk_fabric`` (400 MHz, asynchronous to the core) holds the control register,
 16 table descriptors and the status counters.
 
@@ -129,10 +131,39 @@ and synchronizers sit behind wrapper modules (``emb_sram_256x64``,
      - Registers
 
 The front end (ingress, sorter, merger, dedup) is assembled in ``emb_front``
-and the back end (translation to drain) in ``emb_back``. ``SORT_LANES`` is a
-parameter of ``invar_emb`` and ``emb_front``, 4 or 8 with a default of 8. It is
-fixed after the first synthesis at the value that brings the placed instance
-count nearest 50,000.
+and the back end (translation to drain) in ``emb_back``.
+
+2.1 Sizing
+----------
+
+``SORT_LANES`` is the sizing parameter of ``invar_emb`` and ``emb_front``, and
+its legal values are 4 and 8. It was to be set after the first synthesis at the
+value that brings the placed instance count nearest 50,000. The first synthesis
+(run r01) gave the counts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``SORT_LANES``
+     - Cells
+     - Flops
+     - Sorter cells
+   * - 8
+     - 99,650
+     - 15,638
+     - 11,306
+   * - 4
+     - 90,523
+     - 14,423
+     - about 5,500
+
+``SORT_LANES`` is therefore 4, the default of ``invar_emb`` (taken from
+``emb_pkg``), which the top passes down to ``emb_front``. At 4 lanes a batch
+takes 7 merge passes, and the period bound is 4,000 cycles (section 11.1). Both
+counts are far above 50,000. The timing changes of run r02 brought the 4-lane
+design to 91,582 cells and 15,101 flops, about 1.8 times the planned size, and
+the causes are given in the Invar-EMB Design Review, section 3.
 
 3 Pipeline
 ==========
@@ -404,7 +435,7 @@ two wait for each other.
 
 The macros are the kit's, at the sizes below. Their timing views are typical
 only, so sign-off derates them by 10%, and the timing figures in this document
-that rests on them is an estimate.
+that rest on them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -577,8 +608,9 @@ the bound.
 
 There are two modes, which sign-off and the SDC files call ``func``
 (``scan_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). Full scan uses 8
-chains balanced to one flop, shifted at 100 MHz. With about 12,700 flops
-(estimate) a chain is about 1,590 flops long. A chain may change domain once,
+chains balanced to one flop, shifted at 100 MHz. The scan netlist has 15,091
+scan flops and keeps the 10 synchronizer flops plain (scan stage of run r03),
+so a chain holds 1,886 or 1,887 flops. A chain may change domain once,
 through a lockup latch. The core reset synchronizer and the synchronizer stages
 of the crossings stay off the chains. ``scan_out`` is tied low in the RTL, and
 the flow stitches the chains.
@@ -744,9 +776,9 @@ of setup slack, which section 9.2 shows they have.
 
 The die is a 2:1 rectangle with its long axis from west to east, sized for 52%
 starting utilization. Utilization counts standard cells and macros over the
-core area, on the scan-inserted netlist before placement. The trial outline is
-derived below. The cell area is an estimate and the outline is derived again
-from the synthesized area at RTL freeze.
+core area, on the scan-inserted netlist before placement. The outline is
+derived below from the synthesized and scan-swapped netlist (floorplan stage
+of run r03). The core height is rounded up to whole rows of 0.270 um.
 
 .. list-table::
    :header-rows: 1
@@ -756,26 +788,38 @@ from the synthesized area at RTL freeze.
      - Value
    * - Macros, section 7
      - 8,871 um2
-   * - 12,700 scan flops at 0.36 um2
-     - about 4,600 um2
-   * - 37,300 other cells, with hold buffers and clock gates, at about
-       0.105 um2
-     - about 3,900 um2
+   * - Standard cells of the scan netlist (91,582 cells, 15,091 of them
+       scan flops)
+     - 12,521 um2
    * - Cells and macros
-     - 17,371 um2
-   * - Core area at 52%, 17,371 / 0.52
-     - 33,406 um2
-   * - Side of a 2:1 rectangle, W = sqrt(2 x 33,406), H = W / 2
-     - 258.5 x 129.2 um
-   * - Trial outline, 258 x 129 um
-     - 33,282 um2, 52.2%
+     - 21,392 um2
+   * - Core area at 52%, 21,392 / 0.52
+     - 41,138 um2
+   * - Core height of a 2:1 rectangle, sqrt(41,138 / 2)
+     - 143.42 um
+   * - Whole rows, 143.42 / 0.270 rounded up
+     - 532 rows
+   * - Core, 532 x 0.270 um high and twice as wide
+     - 287.28 x 143.64 um
+   * - Core area
+     - 41,265 um2
+   * - Utilization, 21,392 / 41,265
+     - 51.8%
+   * - Die, with 2.16 um margins west and east and 1.08 um north and south
+     - 291.60 x 145.80 um
+
+This outline replaces the trial outline of 258 x 129 um, which rested on an
+estimate of about 8,500 um2 of cells. The cells of the real netlist take
+12,521 um2, so the trial outline would have been 21,392 / 33,282 = 64.3%
+utilized. The floorplan stage derives the row count from the netlist in this
+way until RTL freeze, when the count is fixed.
 
 The macros fit this outline as follows. Down the west side the north band
-(42.0 um) and the staging pair (46.8 um) take 88.8 um of the 129 um. In the
+(42.0 um) and the staging pair (46.8 um) take 88.8 um of the 143.64 um. In the
 centre the north band and two rows of partial-sum macros (2 x 33.6 um) take
-109.2 um, which leaves 19.8 um for the channel between the rows and the cells
+109.2 um, which leaves 34.4 um for the channel between the rows and the cells
 south of them. Along the north edge the two sort buffer pairs and the dedup map
-pair, each a facing pair with a 14 um channel, take 125.6 um of the 258 um.
+pair, each a facing pair with a 14 um channel, take 125.6 um of the 287.28 um.
 
 10.2 Placement
 --------------
@@ -823,7 +867,8 @@ for the hold buffers at their inputs.
 West pins run from north to south as ID link, read request, scatter-add and
 read return. East pins run as pooled output in the north half, strobe and avail
 at the middle, and gradient input in the south half. AHB, clocks, reset and
-scan pins are on the north edge. The pin counts per edge are derived below.
+scan pins are on the north edge. The pin counts per edge are derived below
+for the die of section 10.1.
 
 .. list-table::
    :header-rows: 1
@@ -836,19 +881,20 @@ scan pins are on the north edge. The pin counts per edge are derived below.
    * - West
      - ID 67, read request 40, read return 264, scatter-add 548
      - 919
-     - 129
+     - 145.80
    * - East
      - Pooled output 259, strobe 1, gradient 259
      - 519
-     - 129
+     - 145.80
    * - North
      - AHB 87, clocks and reset 3, scan 18
      - 108
-     - 258
+     - 291.60
 
-The west edge is the fullest. At the 0.048 um pitch of M4 it has 2,687
-horizontal tracks, and at the 0.064 um pitch of M6 2,015, so its 919 pins fit
-on one layer at every second track.
+The west edge is the fullest. At the 0.048 um pitch of M4 it has 3,037
+horizontal tracks, and at the 0.064 um pitch of M6 2,278, so its 919 pins fit
+on one layer at every second track. The floorplan check of run r03 found 1,546
+signal pins, each on its planned edge.
 
 10.4 Routing over the macros
 ----------------------------
@@ -882,8 +928,9 @@ A slice sits at the west edge of its macro, so the eastmost macro of each row
 is crossed by the BF16 data of all four slices of the row. The margin is small.
 The few address and enable nets that the east units send to the slices must
 therefore pass in the channel between the rows rather than over the macros.
-The first placement's congestion map and the global-route overflow are the
-check of this budget.
+The global route of the first full placement is the check of this budget. It
+gave no overflow, with 21% of the routing resources used overall, 34% on M2
+and 32% on M6 (run r03). Detailed routing has not been run.
 
 10.5 Power
 ----------
@@ -940,6 +987,10 @@ backward batch issues at most 2,048 scatter-add writes at one a cycle. Both fit
 in the window if the memory network accepts a scatter-add write in most
 cycles.
 
+The design is built with 4 lanes (section 2.1), and the workload run measured
+a period of 3,628 cycles at commit 41c88fd (section 11.3), close to the 3,650
+derived here. The 8-lane column has not been built or measured.
+
 11.2 Staging and the round trip
 -------------------------------
 
@@ -971,31 +1022,36 @@ estimate. With 32 rows in flight, a batch of 512 unique rows takes about
 
 A batch with repeated rows issues fewer reads and is bound by its 2,048 adds
 instead. The throughput therefore holds for a round trip of up to 128 cycles,
-as required, with 25 cycles of round trip to spare at 8 lanes.
+as required, with 25 cycles of round trip to spare at 8 lanes. In the workload
+run the memory model draws a round trip of 64 to 120 cycles for each beat and
+returns no beat later than 128 cycles after its read. Its longest round trip
+was 128 cycles.
 
 11.3 Figures
 ------------
 
 The testbench's workload run prints the figures below, which sign-off reads.
-No run has made them yet, so the values given are the derived ones.
+The run sends 12 batches of 512 IDs with no repeated row, forward and backward
+alternating, and ``batch_cycles`` is the mean over the last 10 of them. The
+values were measured in the sign-off run of commit 41c88fd.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 43 17 18
+   :widths: 22 37 16 25
 
    * - FIGURE line
      - Meaning
      - Bound
-     - Derived
+     - Measured, workload run, commit 41c88fd
    * - ``batch_cycles``
      - Mean core cycles per batch of 512 IDs over at least 8 batches in steady
        state, forward and backward alternating
      - 3,500 at 8 lanes, 4,000 at 4
-     - about 3,150 at 8, 3,650 at 4
+     - 3,628 at 4 lanes
    * - ``sort_lanes``
      - ``SORT_LANES`` as built
      - 4 or 8
-     - 8 (default)
+     - 4, not measured
    * - ``drain_latency_max``
      - Most cycles from T (section 3.4) to the first pooled beat, over the
        batches
@@ -1006,6 +1062,13 @@ No run has made them yet, so the values given are the derived ones.
      - Equal to the maximum
      - 6
 
+The bench prints ``sort_lanes`` from a bench parameter that equals the design's
+default of ``SORT_LANES``, since no run overrides the design's parameters. The
+figure therefore names the value built and is not measured from the design.
+Every run of the bench checks the drain latency of each of its drains against
+6 cycles, and all passed at commit 41c88fd. Sign-off's goal checks of these
+figures have not been run.
+
 The throughput bound assumes that the tensor core strobes and sends gradients
 as soon as the engine is ready for them.
 
@@ -1015,10 +1078,12 @@ as soon as the engine is ready for them.
 The points below were found by reasoning on this specification and are not yet
 settled by a run.
 
-* The staging margin at 8 lanes is 25 cycles of round trip. A memory network
-  that is slower than 153 cycles on average lowers the throughput.
+* At the 4 lanes built, a memory network whose round trip is longer than 186
+  cycles on average lowers the throughput (section 11.2). At 8 lanes the limit
+  would be 153 cycles.
 * The M6 margin over the eastmost partial-sum macros is 6 tracks, and it holds
-  only if the slices' address and enable nets avoid the macros.
+  only if the slices' address and enable nets avoid the macros. The global
+  route of run r03 had no overflow, but detailed routing has not been run.
 * The timing figures that involve a macro rest on typical-only views, and the
   hold plan of section 9.4 rests on their 50 ps hold.
 * The period assumes a memory network that accepts scatter-add writes in most
@@ -1028,3 +1093,12 @@ settled by a run.
 * Clearing the enable inside a batch stops the ID link in the middle of the
   batch. The part received stays in the block and keeps the descriptors locked
   until the enable is set again and the rest arrives.
+
+The points below were found by runs and are open.
+
+* The block is about 1.8 times its planned size, with 91,582 cells against
+  about 50,000 placed instances (section 2.1).
+* The path from the staging macros in the south-west to the adder slices in
+  the centre has no register on the way. After placement and a timing repair
+  it has 14.7 ps of slack at SS (run r03), and the clock tree and routing have
+  not been run.

@@ -27,7 +27,7 @@ Each figure below names the run that made it and the commit it was made on.
 | Setup at SS, `clk_core`, placed | WNS at least -0.056 ns (placement target) | see runs/runs.rst | r03 | |
 | Setup and hold in every mode and corner | 0 | not run (no routed database) | | |
 | Planned size | about 50,000 placed instances | 91,582 synthesized cells | r01 | 4b42181 |
-| Starting utilization | 52% | 52.0% on 289.44 x 144.72 um | floorplan check, r03 | |
+| Starting utilization | 52% | 51.8% on a core of 287.28 x 143.64 um | floorplan check, r03 | 6f5cc5e |
 | Static IR drop per rail | 2% | not run | | |
 | Bench, coverage, mutants (signoff) | pass | pass | `signoff run --only lock,design,bench,mutants,coverage` | 41c88fd |
 
