@@ -17,7 +17,7 @@ sign-off run of commit 41c88fd with the lock, design, bench, mutants and
 coverage checks. The bench passed all 15 of its items, coverage reached 100% of
 lines and 99.8% of branches, and 46 of 50 mutants were caught (28 of 30 against
 a bar of 26, and 18 of 20 control mutants against a bar of 14). The four
-surviving mutants are open and need better tests. A row below says that a run
+surviving mutants are discussed in section 4. A row below says that a run
 passes at commit 41c88fd only for what that run checks. Flow runs are named by
 their run record.
 
@@ -351,3 +351,49 @@ why it is still open.
        and routing.
      - Placed timing in run r03. Timing after the clock tree and routing has
        not been run, so the path is open.
+
+4 Surviving mutants
+===================
+
+Four mutants of the sign-off run of commit 41c88fd survived, and the
+mutant check's own proof did not finish on any of them. Each was applied by
+hand to a scratch copy of the RTL and the whole bench was run on it, and each
+was traced to the lines that mask it. The table below gives the argument that
+no port behaviour of the Invar-EMB Interface can show the change. None of the
+arguments is a formal proof, so the four stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Mutant
+     - Why no port shows it
+   * - 14
+     - ``merger_busy`` held at 0 in ``front_busy``
+     - ``front_busy`` is read only by ``core_active``. The merger is busy only
+       while it holds an opened batch, and such a batch sits in the pass queue
+       until it is drained or combined, so ``head_valid_next`` already holds
+       ``core_active`` high in every such cycle.
+   * - 17
+     - ``wclk`` of one partial-sum register file inverted
+     - Every write input comes from a register, so a falling-edge write stores
+       the same word half a cycle early. Only a read at the same edge and
+       address (distance 5) could see it, and there the forward path selects
+       the written value, which is the same word. Only timing analysis can see
+       this change.
+   * - 101
+     - The adder array's busy terms held at 0
+     - The terms reach only ``back_busy`` and then ``core_active``. They are
+       set between ``map_go`` and the batch's release, while the batch is in
+       the pass queue, so ``head_valid_next`` covers them. ``bwd_flush`` is
+       high only together with ``grads_in``, which stays in the term.
+   * - 106
+     - Lane 2 of the sorter's collect register not set to the pad key at a
+       launch with no arriving ID
+     - The next arriving ID always overwrites lane 2 before a group reads it.
+       The stale key reaches the network only in an empty end group (the last
+       IDs of a batch dropped), whose write enables are 0, so it never reaches
+       the sort buffers. The ``invalid_ids`` run drives this case twice and
+       passes on the mutant.
+
