@@ -96,7 +96,17 @@ scan: synth $(REPORT)/2_scan_vt.txt
 # Floorplan, power grid and placement
 # ------------------------------------------------------------------
 
-NETLISTS := $(RESULT)/1_synth.v $(RESULT)/2_scan.v
+# Every netlist that the flow writes is counted. CI writes those up to
+# the stitched global placement, the full flow the later ones too.
+NETLISTS      := $(RESULT)/1_synth.v $(RESULT)/2_scan.v $(RESULT)/4_2_global_stitched.v
+FULL_NETLISTS := $(NETLISTS) $(RESULT)/4_place.v $(RESULT)/5_scan_chains.v $(RESULT)/6_cts.v \
+                 $(RESULT)/7_route.v $(RESULT)/8_final.v
+
+STAGE_NETLISTS := $(RESULT)/4_2_global_stitched.v $(RESULT)/4_place.v $(RESULT)/5_scan_chains.v \
+                  $(RESULT)/6_cts.v $(RESULT)/7_route.v
+
+$(STAGE_NETLISTS): $(RESULT)/%.v: $(RESULT)/%.odb
+	@$(call run,NETLIST_STAGE=$* $(OPENROAD) -exit -no_init -no_splash flow/write_netlist.tcl,$(LOG)/$*_netlist.log)
 
 include flow/backend.mk
 include flow/signoff.mk
@@ -112,6 +122,8 @@ $(REPORT)/%_vt.txt: $(RESULT)/%.v
 	$(PYTHON) scripts/count_vt.py $< --report $@
 
 check-vt: $(patsubst $(RESULT)/%.v,$(REPORT)/%_vt.txt,$(NETLISTS))
+
+check-vt-all: $(patsubst $(RESULT)/%.v,$(REPORT)/%_vt.txt,$(FULL_NETLISTS))
 
 # The count must refuse a netlist with one SLVT cell and one with a
 # line it cannot read.

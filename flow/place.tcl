@@ -159,7 +159,8 @@ set core_tns    0.0
 array set count {}
 array set worst {}
 foreach path $paths {
-    if {[get_property [get_property $path endpoint_clock] full_name] ne "clk_core"} { continue }
+    set end_clock [get_property $path endpoint_clock]
+    if {$end_clock eq "" || [get_property $end_clock full_name] ne "clk_core"} { continue }
     set slack [get_property $path slack]
     incr endpoints
     set core_worst [expr {$core_worst eq "" ? $slack : min($core_worst, $slack)}]

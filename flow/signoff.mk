@@ -60,8 +60,6 @@ $(RESULT)/8_final.odb $(RESULT)/8_final.def $(RESULT)/8_final.v &: $(STAMP)/fini
 
 finish: $(RESULT)/8_final.odb
 
-NETLISTS += $(RESULT)/8_final.v
-
 # ------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------
