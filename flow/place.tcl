@@ -129,6 +129,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/place_electrical.rpt
 
+write_db  $result_dir/4_place.odb
+write_def $result_dir/4_place.def
+
 # Worst path to each endpoint of clk_core, by kind of path and by the
 # unit at the end (the first two levels of the instance name)
 proc path_class {start end} {
@@ -159,8 +162,9 @@ set core_tns    0.0
 array set count {}
 array set worst {}
 foreach path $paths {
+    # A path of the reset's max-delay bound ends on no clock object
     set end_clock [get_property $path endpoint_clock]
-    if {$end_clock eq "" || [get_property $end_clock full_name] ne "clk_core"} { continue }
+    if {[catch {get_property $end_clock full_name} clock_name] || $clock_name ne "clk_core"} { continue }
     set slack [get_property $path slack]
     incr endpoints
     set core_worst [expr {$core_worst eq "" ? $slack : min($core_worst, $slack)}]
@@ -190,6 +194,3 @@ set report [open $report_dir/place_paths.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-
-write_db  $result_dir/4_place.odb
-write_def $result_dir/4_place.def

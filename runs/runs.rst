@@ -66,10 +66,20 @@ reports them. Area is the standard-cell area.
    * - r03b
      - 6f5cc5e
      - detailed placement with timing repair
-     - see r03_placement.rst
-     - see r03_placement.rst
+     - +14.6
+     - 0
      - not run
      - not run
      - not run
-     - see r03_placement.rst
+     - 12,521 at the floorplan
+     - r03_placement.rst
+   * - r03c
+     - 6f5cc5e
+     - global placement with chains stitched (CI flow)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 12,521 at the floorplan
      - r03_placement.rst

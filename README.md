@@ -24,12 +24,14 @@ Each figure below names the run that made it and the commit it was made on.
 | Batch period at `SORT_LANES` = 4 | 4,000 cycles | 3,628 cycles | bench `test=workload` (signoff bench) | 41c88fd |
 | Drain latency, strobe to first pooled beat | at most 7, equal in every batch | 6 and 6 | bench `test=workload` | 41c88fd |
 | SLVT instances in every netlist | 0 | 0 of 91,582 cells (LVT 8.6%, RVT 91.4%) | `make check-vt`, r01 | 4b42181 |
-| Setup at SS, `clk_core`, placed | WNS at least -0.056 ns (placement target) | see runs/runs.rst | r03 | |
+| Setup at SS, `clk_core`, placed (ideal clocks, scan flops, clock gates, 5% OCV, 35 ps uncertainty) | WNS at least -0.056 ns (placement target) | +0.0146 ns, TNS 0 | `make place`, r03 | 6f5cc5e |
 | Setup and hold in every mode and corner | 0 | not run (no routed database) | | |
 | Planned size | about 50,000 placed instances | 91,582 synthesized cells | r01 | 4b42181 |
 | Starting utilization | 52% | 51.8% on a core of 287.28 x 143.64 um | floorplan check, r03 | 6f5cc5e |
 | Static IR drop per rail | 2% | not run | | |
-| Bench, coverage, mutants (signoff) | pass | pass | `signoff run --only lock,design,bench,mutants,coverage` | 41c88fd |
+| Bench, coverage, mutants (signoff) | pass | pass: 11 runs, lines 100%, branches 99.8%, 46 of 50 mutants | `signoff run --only lock,design,bench,mutants,coverage` | 41c88fd |
+| Constraints and taps before routing (signoff early) | pass | pass: exceptions, sdc, constrained, taps | `signoff run --early` on the stitched global placement | 6f5cc5e |
+| Scan chains | 8, balanced to one flop | 8 chains of 1,887 to 1,888 flops | floorplan check of the CI flow, r03 | 6f5cc5e |
 
 ## Closed and open
 
@@ -42,8 +44,10 @@ pins, power grid and placement.
 Open, each with its figure in signoff/pending or runs/:
 
 * The block is about 1.8 times the planned size (run r01).
-* Clock tree, routing, GDS, the scan chains' stitching and the whole sign-off
-  run are not done.
+* Clock tree, routing, GDS and the whole sign-off run are not done, so no
+  hold, skew, IR drop, DRC or LVS figure exists.
+* Four mutants survive. Each is argued in the design review to change no port
+  behaviour, which is not a proof.
 * No equivalence check between the synthesized and scan-swapped netlists.
 
 ## Use
