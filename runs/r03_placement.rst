@@ -120,10 +120,32 @@ the stage was run again.
      - 0.602 (0.470)
      - 0.602 (0.470)
 
+The second run of the stage (commit 2da12c4, the same placement scripts)
+gave the same figures, and its path report is below (the first rows and the
+sorter, merger and drain rows).
+
+.. code-block:: text
+
+   clk_core  42860 endpoints  worst slack 14.6 ps  TNS 0.0 ps
+
+   class        unit                                       worst ps  failing
+   macro_read   u_back.u_adder_array                           14.6        0
+   input        u_back                                         15.9        0
+   register     u_back.u_adder_array                           18.4        0
+   output       port                                           40.4        0
+   register     u_back.u_translation                           54.3        0
+   register     u_front.u_merger                               87.2        0
+   register     u_front.u_sorter                              117.4        0
+   register     u_back.u_drain                                281.3        0
+
+The placed netlist (``make build/invar_emb/reports/4_place_vt.txt``) holds
+96,571 cells: 1,761 LVT (1.8%), 94,810 RVT (98.2%), no SLVT and no SRAM-Vt.
+The picture in runs/placement.png is made from this placement by
+``make placement-image``.
+
 5. Not checked
 ==============
 
 Hold, the clock tree, parasitics from a route and the other corners are not in
 these figures. The staging-to-adder path keeps only about 15 ps of margin at
-ideal clocks. The Vt split of the placed netlist is counted by
-``make check-vt-all`` and was not part of this run.
+ideal clocks.

@@ -23,7 +23,7 @@ Each figure below names the run that made it and the commit it was made on.
 |---|---|---|---|---|
 | Batch period at `SORT_LANES` = 4 | 4,000 cycles | 3,628 cycles | bench `test=workload` (signoff bench) | 41c88fd |
 | Drain latency, strobe to first pooled beat | at most 7, equal in every batch | 6 and 6 | bench `test=workload` | 41c88fd |
-| SLVT instances in every netlist | 0 | 0 of 91,582 cells (LVT 8.6%, RVT 91.4%) | `make check-vt`, r01 | 4b42181 |
+| SLVT instances in every netlist | 0 | 0 in the synthesized, scan, stitched and placed netlists; placed: 96,571 cells, LVT 1.8%, RVT 98.2% | `make check-vt`, r03 | 2da12c4 |
 | Setup at SS, `clk_core`, placed (ideal clocks, scan flops, clock gates, 5% OCV, 35 ps uncertainty) | WNS at least -0.056 ns (placement target) | +0.0146 ns, TNS 0 | `make place`, r03 | 6f5cc5e |
 | Setup and hold in every mode and corner | 0 | not run (no routed database) | | |
 | Planned size | about 50,000 placed instances | 91,582 synthesized cells | r01 | 4b42181 |
