@@ -192,13 +192,17 @@ foreach inst [$block getInsts] {
 }
 
 # Each held sink gets a buffer of its own beside it, so that its tap
-# sees one small load however far the sink is.
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# sees one small load however far the sink is. A gate takes a BUFx4. A
+# macro takes a BUFx12, since the two clock pins of a register file lie
+# 30 um apart and a BUFx4 drove them at 80 ps of slew.
+set gate_tap_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_tap_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set held {}
 foreach sink [concat $macro_sinks $gate_sinks] {
     lassign $sink inst domain pins
     set index  [llength $held]
-    set buffer [odb::dbInst_create $block $tap_master clock_tap_$index]
+    set master [expr {[[$inst getMaster] isBlock] ? $macro_tap_master : $gate_tap_master}]
+    set buffer [odb::dbInst_create $block $master clock_tap_$index]
     set net    [odb::dbNet_create $block clock_tap_net_$index]
     $net setSigType CLOCK
     lassign [centre [[lindex $pins 0] getBBox]] x y
@@ -212,44 +216,15 @@ foreach sink [concat $macro_sinks $gate_sinks] {
     lappend held [list $inst $domain [$buffer findITerm A] $pins]
 }
 
-# Each gate drives a register bank of 28 to 32 flops, placed together,
-# so one BUFx12 at the bank's centre drives the bank. Two levels of the
-# tree builder under a gate cost 60 ps more. A larger bank gets a tree.
-# The RTL's ICGx1 takes 70 ps into a BUFx12, so the gate is sized up to
-# the x4 of its own flavour.
-set bank_limit    40
-set bank_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set gated_nets    {}
+# The RTL's ICGx1 takes 70 ps into the root buffer of its tree, so
+# each gate is sized up to the x4 of its own flavour.
+set gated_nets {}
 foreach sink $gate_sinks {
     lassign $sink inst domain pins
-    set gated [[$inst findITerm GCLK] getNet]
-    set loads [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
-    if {[llength $loads] > $bank_limit} {
-        lappend gated_nets [$gated getName]
-        continue
-    }
     regexp {_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> flavour
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [centre [[$iterm getInst] getBBox]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set driver [odb::dbInst_create $block $bank_master "clock_bank_[$inst getId]"]
-    set bank   [odb::dbNet_create $block "clock_bank_net_[$inst getId]"]
-    $bank setSigType CLOCK
-    $driver setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-    $driver setPlacementStatus PLACED
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $bank
-    }
-    [$driver findITerm A] connect $gated
-    [$driver findITerm Y] connect $bank
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
 }
-global_connect
 
 # ------------------------------------------------------------------
 # Register trees

@@ -55,11 +55,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup was repaired over every endpoint after the tree. Here only the
-# worst fifth is taken again, which bounds the run time.
+# Setup was repaired over every endpoint after the tree. On this design
+# a setup repair on global-route parasitics ran 25 minutes without
+# finishing its first ten moves, so only hold is repaired here.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20
-repair_timing -hold  -hold_margin 10
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

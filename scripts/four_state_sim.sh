@@ -3,10 +3,6 @@
 # four_state_sim.sh   RTL control outputs known after reset (Icarus)
 # ------------------------------------------------------------------
 
-# Usage: scripts/four_state_sim.sh [--no-reset]
-# --no-reset holds both resets inactive from time zero, a bad input on
-# which the run must fail.
-
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,6 +10,8 @@ WORK=${FOUR_STATE_WORK:-build/invar_emb/four_state}
 RESET_CYCLES=20
 mkdir -p "$WORK"
 
+# --no-reset holds both resets inactive from time zero, a bad input on
+# which the run must fail.
 if [ "${1:-}" = "--no-reset" ]; then
     RESET_CYCLES=0
 fi
