@@ -363,7 +363,7 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-set report [open $report_dir/5_scan_chains.txt w]
+set report [open $report_dir/$stitch_out.txt w]
 puts $report "scan flops        $total"
 puts $report "strip width       [format %.2f [expr {$strip_width / double($dbu)}]] um"
 puts $report "lockup latches    [llength $lockups]"
