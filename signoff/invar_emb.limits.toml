@@ -119,3 +119,9 @@ max    = 7
 figure = "drain_latency_spread"
 value  = "bench_drain_latency_max - bench_drain_latency_min"
 max    = 0
+
+# outline fixed at RTL freeze: die 291.60 x 145.80 um, 2:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 42515
+max    = 42516
