@@ -34,3 +34,20 @@ set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
 # at the functional period, so it is held at its functional value.
 set_case_analysis 0 [get_ports scan_mode]
 
+# ------------------------------------------------------------------
+# Crossings between clk_core and clk_fabric
+# ------------------------------------------------------------------
+
+# The clocks are asynchronous. Fabric to core are the enable and the
+# status request, each into a two-stage synchronizer, and the
+# descriptors, which are held still by refusing writes while the core
+# is active. Each path is bounded to one core period, so that a value
+# settles within a cycle of the capturing clock, and has no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# Core to fabric are core_active and the status acknowledge, each into
+# a synchronizer, and the status data, held still while the acknowledge
+# is up. Bounded to one fabric period, with no hold check.
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -46,23 +46,3 @@ source /opt/signoff/sdc.tcl
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-
-# ------------------------------------------------------------------
-# Crossings between clk_core and clk_fabric
-# ------------------------------------------------------------------
-
-# The clocks are asynchronous. Fabric to core are the enable and the
-# status request, each into a two-stage synchronizer, and the
-# descriptors, which are held still by refusing writes while the core
-# is active. Each path is bounded to one core period, so that a value
-# settles within a cycle of the capturing clock, and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-
-# Core to fabric are core_active and the status acknowledge, each into
-# a synchronizer, and the status data, held still while the acknowledge
-# is up. Bounded to one fabric period, with no hold check. In shift the
-# tester drives both clocks in phase, and the one scan step between the
-# domains passes a lockup latch, which gives it half a period of hold.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

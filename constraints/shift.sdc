@@ -37,10 +37,37 @@ set_case_analysis 1 [get_ports scan_en]
 # ------------------------------------------------------------------
 
 # In shift every scan flop takes its scan input, so nothing at the
-# west, east and AHB ports is captured or sent. They get no budget here
-# and are bounded to one shift period, with no hold check.
+# west, east and AHB ports is captured or sent. They get no budget here,
+# so they have no hold check, and are bounded to one shift period.
 set functional_inputs   [get_ports -filter "direction == input" {west_* east_* ahb_*}]
 set functional_outputs  [get_ports -filter "direction == output" {west_* east_* ahb_*}]
 set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
 set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
-set_false_path -hold -from $functional_inputs
+
+# ------------------------------------------------------------------
+# Crossings between clk_core and clk_fabric
+# ------------------------------------------------------------------
+
+set core_receivers [get_pins {
+    u_control.u_enable_sync.stage1_reg/D
+    u_status_xfer.u_request_sync.stage1_reg/D
+    u_back.u_translation.table_base[*]_reg/D
+    u_front.u_ingress.select_rows[*]_reg/D
+    u_front.u_ingress.select_row_ok_reg/D
+}]
+set fabric_receivers [get_pins {
+    u_ahb_slave.u_active_sync.stage1_reg/D
+    u_status_xfer.u_acknowledge_sync.stage1_reg/D
+    u_status_xfer.fabric_status[*]_reg/D
+}]
+
+# The tester drives both clocks in phase in shift, so the scan step
+# through the lockup latch and scan_out[7], whose chain ends in
+# clk_fabric, are timed as within one clock. Only the receivers of the
+# functional crossings keep a bound without a hold check, since no
+# scan flop takes its D input in shift and the synchronizer flops are
+# on no chain.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fabric] -to $core_receivers
+set_false_path -hold -from [get_clocks clk_fabric] -to $core_receivers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_receivers
+set_false_path -hold -from [get_clocks clk_core] -to $fabric_receivers

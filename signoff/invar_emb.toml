@@ -100,7 +100,7 @@ reason = "single-bit levels, each into a two-stage synchronizer of emb_sync"
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_reset_sync.release_stage1_reg"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+reason = "rst_core_n sampled by the two-stage reset synchronizer, which asserts and releases the core reset two clk_core cycles after the port changes"
 
 [[crossing]]
 scheme = "qualified"
