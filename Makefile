@@ -113,6 +113,9 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/exceptions.mk
+include formal/formal.mk
+include flow/reports.mk
 
 # ------------------------------------------------------------------
 # Vt check
@@ -145,7 +148,8 @@ test-count-vt:
 
 # Sign-off on the sources, the flow through global placement with its
 # floorplan check, the Vt counts and the early sign-off on the placed
-# database, each counted by scripts/run_ci.sh.
+# database, each counted by scripts/run_ci.sh. The steps that run side
+# by side share THREADS between them.
 ci:
 	THREADS=$(THREADS) bash scripts/run_ci.sh
 

@@ -6,7 +6,7 @@
 # REPORT, LOG, STAMP, LIB, FLOW_TCL, FLOW_SDC, OPENROAD, PYTHON,
 # THREADS and the run macro.
 
-.PHONY: stitch cts global-route route finish gds layout-image clock-report test-clock-report \
+.PHONY: stitch cts global-route route finish gds layout-image clock-report test-clock-report path-report \
         scan-sim test-scan-sim four-state test-four-state
 
 STAGE_RUN       = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
@@ -111,6 +111,31 @@ test-clock-report: $(RESULT)/4_place.odb
 	  cat $(REPORT)/clock_no_tree.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL clock pin slew' $(REPORT)/clock_no_tree.txt
 	@echo "clock_report refused the database without a tree"
+
+# ------------------------------------------------------------------
+# Worst paths by class
+# ------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, in each mode, on
+# the final database with the hand-off views' parasitics. The SDC files
+# of each mode are those that sign-off reads.
+PATH_RUNS := func:slow:max func:fast:min shift:slow:max shift:fast:min
+
+path-report: $(RESULT)/8_final.odb $(RESULT)/views/$(DESIGN)_slow.spef $(RESULT)/views/$(DESIGN)_fast.spef
+	@mkdir -p $(LOG) $(REPORT)
+	@failed=; for run in $(PATH_RUNS); do \
+	    IFS=: read mode corner delay <<< "$$run"; \
+	    sdc=$$($(PYTHON) -c 'import sys, tomllib; \
+	        modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+	        print(*[mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]][0])' signoff/$(DESIGN).toml $$mode) \
+	      || { echo "no mode $$mode"; failed=1; continue; }; \
+	    report=$(REPORT)/paths_$${mode}_$${corner}_$${delay}.txt; \
+	    PATH_CORNER=$$corner PATH_MODE=$$mode PATH_DELAY=$$delay PATH_DB=$< \
+	    PATH_SPEF=$(RESULT)/views/$(DESIGN)_$$corner.spef PATH_SDC="$$sdc" PATH_REPORT=$$report \
+	        $(STAGE_RUN) scripts/path_report.tcl > $(LOG)/paths_$${mode}_$${corner}_$${delay}.log 2>&1 \
+	      || { echo "path report failed for $$run"; failed=1; continue; }; \
+	    sed -n '1,/^====/p' $$report | sed '$$d'; \
+	  done; test -z "$$failed"
 
 # ------------------------------------------------------------------
 # Scan shift simulation

@@ -55,6 +55,8 @@ step signoff signoff run signoff/invar_emb.toml -j "$threads" "${record_args[@]}
 # ------------------------------------------------------------------
 
 step views         make views THREADS="$threads"
+step views_check   make check-views THREADS="$threads"
+step views_refuse  make test-check-views THREADS="$threads"
 step vt_count      make check-vt-all
 step scan_shift    make scan-sim THREADS="$threads"
 step scan_refuses  make test-scan-sim THREADS="$threads"
@@ -62,6 +64,11 @@ step four_state    make four-state
 step four_state_refuses make test-four-state
 step floorplan     make check-floorplan
 step clock_report  make clock-report CLOCK_STAGE=8_final THREADS="$threads"
+step paths         make path-report THREADS="$threads"
+step exceptions    make exception-report THREADS="$threads"
+step exceptions_refuse make test-exception-report THREADS="$threads"
+step hold_report   make hold-report HOLD_DB=8_final THREADS="$threads"
+step mutant_proofs make prove-mutants
 
 echo "$passed passed, $failed failed:$failures"
 [ "$failed" -eq 0 ]
