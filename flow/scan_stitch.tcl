@@ -335,21 +335,28 @@ if {$spread > 1} {
     incr problems
 }
 
-# Every scan enable must come from scan_en through buffers only
+# Every scan enable must come from scan_en through buffers only. Each
+# enable net is traced once, since before repair one net carries every
+# flop's SE pin.
+array set from_scan_en {}
 foreach inst $flops {
     set net [[$inst findITerm SE] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            break
+    set key [expr {$net eq "NULL" ? "" : [$net getId]}]
+    if {![info exists from_scan_en($key)]} {
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                break
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                set net NULL
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        set driver [driver_of $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            set net NULL
-            break
-        }
-        set net [[$driver findITerm A] getNet]
+        set from_scan_en($key) [expr {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_en"}]
     }
-    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+    if {!$from_scan_en($key)} {
         puts "[$inst getName]: SE is not driven from scan_en"
         incr problems
     }
