@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # Times in ps. Read in place of the func-mode files when the Liberty
-# view is written. The exceptions repeat those of invar_emb.sdc, which
-# also sets the driving cells.
+# view is written. The crossings come with func.sdc, and the reset's
+# exceptions repeat those of invar_emb.sdc, which also sets the driving
+# cells.
 
 # ------------------------------------------------------------------
 # Clocks and test controls
@@ -32,15 +33,6 @@ set fabric_period  [get_property [get_clocks clk_fabric] period]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-
-# ------------------------------------------------------------------
-# Crossings between clk_core and clk_fabric
-# ------------------------------------------------------------------
-
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
 # ------------------------------------------------------------------
 # Port budgets

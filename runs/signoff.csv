@@ -8,8 +8,8 @@ invar_emb,cell_area_um2,13366.5
 invar_emb,core_area_um2,41264.9
 invar_emb,die_area_um2,42515.3
 invar_emb,drain_latency_spread,0
-invar_emb,excepted_endpoints,9479
-invar_emb,exceptions,16
+invar_emb,excepted_endpoints,6611
+invar_emb,exceptions,18
 invar_emb,hold_slack_ns,0.001044
 invar_emb,max_delays_ns,13.611
 invar_emb,period_ns,1.111
