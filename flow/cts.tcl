@@ -106,21 +106,16 @@ proc centre {box} {
 }
 
 # Taps are the nets of the ungated register tree, each with the arrival
-# at its driver and the driver's place. The buffers of the held sinks
-# are no taps.
+# at its driver and the driver's place. The port net and the buffers of
+# the held sinks are no taps.
 proc taps_of {root} {
     set taps {}
     foreach net [lindex [tree_of $root] 0] {
         set driver [driver_of $net]
-        if {$driver ne "" && [string match clock_tap_* [[$driver getInst] getName]]} {
+        if {$driver eq "" || [string match clock_tap_* [[$driver getInst] getName]]} {
             continue
         }
-        if {$driver eq ""} {
-            set place [centre [[lindex [$net getBTerms] 0] getBBox]]
-        } else {
-            set place [centre [[$driver getInst] getBBox]]
-        }
-        lappend taps [list $net [net_arrival $net] {*}$place]
+        lappend taps [list $net [net_arrival $net] {*}[centre [[$driver getInst] getBBox]]]
     }
     return $taps
 }
@@ -241,6 +236,37 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets \
     -clk_nets               [join [concat $root_nets $gated_nets] " "]
+
+# ------------------------------------------------------------------
+# Root buffers
+# ------------------------------------------------------------------
+
+# The gates need a tap ahead of the tree's own root buffer. Hung on the
+# port net, a gate's tree shared only the port with the rest of its
+# clock, and the analysis took back none of the derate on the port's
+# own delay (10.6 ps at FF on clk_fabric in run r10). The scan links
+# between gated registers then missed the hold margin, at a cost of
+# 1,298 hold buffers. A clock with gates therefore gets a buffer of its
+# own between the port and the tree, whose net is the gates' earliest
+# tap.
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core        [$block getCoreArea]
+foreach clock [lsort -unique [lmap sink $gate_sinks { lindex $sink 1 }]] {
+    set port     [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set buffer   [odb::dbInst_create $block $root_master clock_root_$clock]
+    set net      [odb::dbNet_create $block clock_root_net_$clock]
+    $net setSigType CLOCK
+    set x        [lindex [centre [$port getBBox]] 0]
+    $buffer setLocation $x [expr {[$core yMax] - [$root_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

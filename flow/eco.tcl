@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.5
 
 # ------------------------------------------------------------------
 # Procedures

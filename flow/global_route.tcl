@@ -27,9 +27,18 @@ set block [ord::get_db_block]
 # access of the dense cell rows.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# A quarter of every layer is held back for detailed routing and for
-# the buses that cross the partial-sum rows on M6.
+# Half of M2 and M3 is held back for the router's pin access, and a
+# quarter of the layers above. With a quarter on every layer, run r10's
+# global route used 37% of M2 and 32% of M3 without overflow, but the
+# router's first pass left 32,945 violations, four fifths of them
+# end-of-line, spacing and shorts on M2 and M3, and detailed routing
+# took over three hours. Half on M4 to M7 too overflowed over the
+# partial-sum rows, where the buses to the drain cross on M6. The
+# placer keeps the quarter that place.tcl sets, so that it does not
+# inflate cells for this margin.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.5
 
 # ------------------------------------------------------------------
 # Setup of the scatter-add port registers

@@ -43,6 +43,28 @@ set_macro_extension 2
 
 buffer_ports -inputs -outputs
 
+# Each port buffer is the only cell on its port's net. The nets are
+# held, so that no later repair removes a buffer and leaves a port to
+# a long wire.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[$inst getSourceType] eq "TIMING" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers $inst $bterm
+        $net setDoNotTouch 1
+    }
+}
+puts "port buffers       [expr {[llength $port_buffers] / 2}]"
+
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
@@ -89,6 +111,27 @@ proc connect_supplies {} {
     if {$unconnected > 0} {
         error "place: $unconnected supply pins are on no net"
     }
+}
+
+# ------------------------------------------------------------------
+# Port buffers at their pins
+# ------------------------------------------------------------------
+
+# The placer leaves a port buffer beside the register that feeds it,
+# up to 170 um from a west pin on run r10. The wide west_sadd_data bus
+# then ran to its pins on BUFx2 drivers, and its extracted capacitance
+# was about half again the estimate, so seven ports missed the slew
+# limit. With each buffer at its pin, the long wire lies inside the
+# block, where repair buffers it against the cells' own limits.
+set core [$block getCoreArea]
+foreach {inst bterm} $port_buffers {
+    set pin    [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
 }
 
 connect_supplies

@@ -16,9 +16,12 @@ if {![grt::have_routes]} {
     error "route: $result_dir/7_global_route.odb holds no global route"
 }
 
+# The markers of every pass are written, so that the first pass's
+# violations can be placed by layer and region.
 detailed_route \
-    -output_drc  $report_dir/7_route_drc.rpt \
-    -verbose     1
+    -output_drc           $report_dir/7_route_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose              1
 
 check_antennas -report_file $report_dir/7_antennas.txt
 
