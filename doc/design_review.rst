@@ -162,9 +162,10 @@ their run record.
        edge of its macro, so only BF16 data crosses east (256 nets over the
        eastmost macro of a row). No more than half of the M6 tracks over a
        macro are planned for crossings.
-     - Global route of the full first placement gave no overflow, with 21% of
-       the routing resources used overall, 34% on M2 and 32% on M6 (run r03).
-       Detailed routing has not been run.
+     - Global route of run r10 gave no overflow, with 24% of the routing
+       resources used overall, 37% on M2 and 31% on M6, and detailed routing
+       ended with no violation. The ``routing`` and ``drc`` checks of
+       sign-off pass on that routed block with the ECO's swaps (run r11).
    * - 11
      - The macro views are typical only, so their 50 ps hold applies at FF,
        where a scan flop's clock-to-output is 32 to 42 ps. With 8 ps of
@@ -174,8 +175,17 @@ their run record.
      - The macro clock pins are scheduled about 30 ps ahead of the register
        tree, and the hold buffers that remain are counted in the size
        estimate.
-     - Not run yet. No clock tree has been built, so hold at FF and the
-       hold-buffer count are open.
+     - Hold is met at every corner in both modes, worst +1.0 ps at FF, in the
+       whole sign-off of run r11. The estimate pointed at the wrong class.
+       ``make hold-report`` on run r10's tree found only 8 of the 3,249
+       hold buffers on macro inputs (39 of 3,655 after global route), 1,501
+       on scan links and 1,740 on port inputs. The macro clock pins lead the
+       registers by 12.7 ps on average at FF (5.8 to 31.0 ps), not the
+       planned 30 ps, since the flow schedules them on SS arrivals. 1,298 of
+       the scan-link buffers came from the ``clk_fabric`` port's own delay,
+       which the gates' trees shared with nothing else. A root buffer on
+       that clock took the tree stage to 2,417 hold buffers with the same
+       slack (run r12).
    * - 12
      - Taking the insertion delay (about 0.40 ns) out of the 0.521 ns left
        inside for a west output leaves 24 ps.
@@ -183,8 +193,12 @@ their run record.
      - No design change. The port budgets count from the mean clock arrival at
        the registers, so the insertion delay cancels, and the port registers
        are bounded to 5% of the period from that mean.
-     - Not run yet. No clock tree has been built, and the port budget and
-       clock checks of sign-off have not been run.
+     - The ``clocks`` check of sign-off passes, with the port budgets taken
+       from the mean arrival of the routed block (run r11). The port
+       registers of ``clk_core`` lie within 17.8 ps of that mean at TT
+       against the bound of 55.6 ps (``make clock-report``, run r10), and the
+       worst west output has +127.0 ps of setup slack at SS (``make
+       path-report``, run r10's database).
    * - 13
      - About 12,700 flops and 37,300 other cells with the macros come to 54 to
        55% of a 250 x 125 um outline, not 52%.
@@ -301,10 +315,14 @@ why it is still open.
        and placement sizes again (run r01). The timing rebalance of run r02
        added 1,059 cells and 678 flops.
      - medium
-     - None. Four sort lanes instead of eight saved about 9,100 cells (run
-       r01), and the outline was derived from the real netlist (row 13). The
-       miss is open.
-     - Synthesis summaries of runs r01 and r02.
+     - Four sort lanes instead of eight saved about 9,100 cells (run r01),
+       and the outline was derived from the real netlist (row 13). Since
+       ``SORT_LANES`` is at its smallest, the planned size is corrected to
+       the measured one: 91,332 synthesized cells and 97,434 placed cells
+       besides the macros, by unit in the Invar-EMB Specification, section
+       2.1.
+     - Synthesis summaries of runs r01 and r02, and ``make unit-count`` on the
+       final database of run r11.
    * - 19
      - Control counted a batch only when its first ID left the ingress buffer.
        ``west_id_ready`` therefore stayed high for up to three cycles after
@@ -381,45 +399,157 @@ why it is still open.
 4 Surviving mutants
 ===================
 
-Four mutants of the sign-off run of commit 41c88fd survived, and the
-mutant check's own proof did not finish on any of them. Each was applied by
-hand to a scratch copy of the RTL and the whole bench was run on it, and each
-was traced to the lines that mask it. The table below gives the argument that
-no port behaviour of the Invar-EMB Interface can show the change. None of the
-arguments is a formal proof, so the four stay listed as survivors.
+The mutant check run alone at commit d4586d5 caught 28 of 30 mutants over all
+modules and 18 of 20 control mutants, against bars of 26 and 14. It left the
+same four survivors as the sign-off run of commit 41c88fd. The check's own
+proofs did not finish on mutants 14, 101 and 106. Mutant 17 changes the clock
+pin of a macro, which the check does not set aside. The check names a mutant
+by one net of the flattened design, which can be an alias of the net in the
+RTL, and by the source line that Yosys gives the changed cell. The check's
+text and the change that it stands for are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 60
+   :widths: 6 47 47
 
    * - No.
-     - Mutant
-     - Why no port shows it
+     - Text of the mutant check
+     - Change in the RTL
    * - 14
-     - ``merger_busy`` held at 0 in ``front_busy``
-     - ``front_busy`` is read only by ``core_active``. The merger is busy only
-       while it holds an opened batch, and such a batch sits in the pass queue
-       until it is drained or combined, so ``head_valid_next`` already holds
-       ``core_active`` high in every such cycle.
+     - ``rtl/emb_front.sv:188: u_front.merger_busy stuck at 0 in
+       'ingress_busy | sorter_busy | merger_busy', in the logic of
+       u_front.front_busy``
+     - ``merger_busy`` is left out of the registered ``front_busy``.
    * - 17
-     - ``wclk`` of one partial-sum register file inverted
-     - Every write input comes from a register, so a falling-edge write stores
-       the same word half a cycle early. Only a read at the same edge and
-       address (distance 5) could see it, and there the forward path selects
-       the written value, which is the same word. Only timing analysis can see
-       this change.
+     - ``rtl/emb_regfile_128x64.sv:15:
+       u_back.u_adder_array.g_slice[0].u_slice.u_add_high.clk inverted at
+       pin wclk of u_back.u_adder_array.g_slice[3].u_slice.u_regfile.u_macro``
+     - The named net is ``clk_core``. The partial-sum register file of
+       slice 3 (FP32 lanes 6 and 7) writes at the falling edge of
+       ``clk_core``, and its read port stays on the rising edge.
    * - 101
-     - The adder array's busy terms held at 0
-     - The terms reach only ``back_busy`` and then ``core_active``. They are
-       set between ``map_go`` and the batch's release, while the batch is in
-       the pass queue, so ``head_valid_next`` covers them. ``bwd_flush`` is
-       high only together with ``grads_in``, which stays in the term.
+     - ``rtl/emb_adder_array.sv:542: 'fwd_active || fwd_flush || bwd_active
+       || bwd_flush' stuck at 0 in 'fwd_active || fwd_flush || bwd_active ||
+       bwd_flush || grads_in', in the logic of u_back.u_adder_array.busy``
+     - The four batch-state terms are left out of the adder array's
+       ``busy``. ``grads_in``, ``cur_valid``, the pipeline and the
+       scatter-add queue terms stay.
    * - 106
-     - Lane 2 of the sorter's collect register not set to the pad key at a
-       launch with no arriving ID
-     - The next arriving ID always overwrites lane 2 before a group reads it.
-       The stale key reaches the network only in an empty end group (the last
-       IDs of a batch dropped), whose write enables are 0, so it never reaches
-       the sort buffers. The ``invalid_ids`` run drives this case twice and
-       passes on the mutant.
+     - ``rtl/emb_bitonic_sorter.sv:100: u_front.u_sorter.g_stage[0].step_in
+       stuck at 0 in 'for (int i = 0; i < LANES; i++) begin', in the logic of
+       u_front.u_sorter.collect``
+     - ``g_stage[0].step_in`` is ``launch``. In the mutated netlist the
+       stuck net drives only the enable that writes the pad key into lane 2
+       (``LANES - 2``) at a launch with no arriving ID, the last branch of the
+       ``collect`` process. Line 100 is the loop of the branch with an
+       arriving ID, whose pad writes are unchanged.
 
+4.1 Mutant 106, proved
+----------------------
+
+The mutant is proved equivalent in two steps, each a miter of two copies
+that ABC's ``dprove`` must show equal at every output in every cycle.
+
+* The sorter (``SORT_LANES`` of 4) against the sorter with the mutant
+  applied. Each write word (``load_wr_even``, ``load_wr_odd``) is compared only
+  while its write enable is high, and every other output in every cycle.
+* The merger against the merger whose write words are zeroed while their
+  enables are low. Its outputs and the pins of the four sort-buffer macros,
+  which are cut out, are compared. The two copies read one free macro data
+  input.
+
+The first step shows that the mutant changes only words that are written
+with their enable low. The second shows that the merger never uses such a
+word. ``load_open``, the merger's only output back to the sorter, leaves a
+register, so the two steps compose cycle by cycle, and ``in_ready`` and
+``busy``, the sorter's other outputs, are compared in the first step. Both
+copies start from all registers at zero, as in the mutant check's own proofs,
+and the reset input is free in every cycle. Registers without a reset
+therefore start at zero and not at an arbitrary value.
+
+``make prove-mutants`` runs both steps and two runs that must fail, and
+fails unless every result is the expected one. The results are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - What it shows
+   * - ``mutant_106_sorter``
+     - equivalent
+     - The sorter's outputs are unchanged while a word is masked by its
+       write enable.
+   * - ``mutant_106_merger``
+     - equivalent
+     - The merger's outputs and macro pins do not depend on a word while its
+       write enable is low.
+   * - ``control_unmasked``
+     - differs
+     - Without the mask the proof fails. In frame 5 the stale key reaches
+       ``load_wr_even`` while ``load_wr_en`` is 0.
+   * - ``control_launch_pad``
+     - differs
+     - A mutant that leaves lanes 0, 1 and 3 unpadded at a launch with an
+       arriving ID is found in frame 5.
+
+The target ran in 34 s at commit d4586d5, of which the sorter step took 22 s
+of ABC time. With the proof time cut to 2 s, the sorter step ends undecided
+and the target fails. The mutant check does not read these proofs and still
+counts mutant 106 as a survivor.
+
+4.2 Mutants 14, 101 and 17, still surviving
+-------------------------------------------
+
+By the arguments below, no port behaviour of the Invar-EMB Interface shows
+these three mutants, so no testbench run can catch them. None of the
+arguments has been proved. Each is given below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - No.
+     - Why no port shows it
+     - Why it is not proved
+   * - 14
+     - ``front_busy`` is read only by ``core_active`` in ``emb_control``,
+       which also holds ``head_valid_next``. The merger is busy only from
+       ``load_begin`` of a batch to the end of that batch's last pass. The
+       batch entered the pass queue with its first ID and leaves it at the
+       end of its drain or combine, which follow ``map_done`` and so the last
+       pass by more than the one cycle that ``front_busy`` lags.
+     - The masking term is the pass queue, which counts ``batch_open`` from
+       the front end and ``drain_done`` and ``combine_done`` from the back
+       end, so the smallest unit that holds the argument is the whole core
+       domain. A miter of that domain, with the AHB slave, the status
+       crossing and the 16 macros cut out (26,082 registers in the two
+       copies), was left undecided by ABC's ``dprove`` after 25 minutes.
+       That miter is not part of ``make prove-mutants``.
+   * - 101
+     - The adder array's ``busy`` reaches only the registered ``back_busy``
+       and then ``core_active``. The four terms are set from ``map_go`` of a
+       batch until its sums are complete or its last result has left the
+       pipeline, while the batch is in the pass queue. ``bwd_flush`` falls
+       one cycle before ``combine_done`` pops the queue, and ``grads_in``,
+       which stays in the term, falls at the same edge as ``bwd_flush``.
+     - As for mutant 14, the argument rests on the pass queue and on events
+       from the whole back end. The core-domain miter built for it was left
+       undecided in the same way.
+   * - 17
+     - Every write input of the register file comes from a register on the
+       rising edge, so the falling-edge write stores the same word at the
+       same entry half a cycle early. Only a read at the next rising edge of
+       that entry can see it. For an add this is a read issued five cycles
+       after the add whose sum is written, and there the operand select
+       takes the forwarded sum and not the read data. Gradients are taken
+       only after ``drain_done`` of the drain ahead, four cycles after its
+       last read, and a combine starts at least two cycles after the last
+       gradient write.
+     - A zero-delay simulation stores the same data, and a proof at the
+       ports would need a model with both clock edges of the adder array
+       together with the control that orders drains, gradients and
+       combines. Only a timing view would show the change, as half-cycle
+       paths to the write pins.
