@@ -16,6 +16,11 @@ source constraints/func.sdc
 set core_period    [get_property [get_clocks clk_core] period]
 set fabric_period  [get_property [get_clocks clk_fabric] period]
 
+# scan_in has no budget in func, so the block checks no hold on it, but
+# write_timing_model would still give the model a hold arc for each
+# scan input. The model drops them, as the block's own timing does.
+set_false_path -hold -from [get_ports scan_in*]
+
 # ------------------------------------------------------------------
 # Environment
 # ------------------------------------------------------------------

@@ -6,15 +6,53 @@ Invar-EMB Integration Notes
 =======
 
 Invar-EMB (``invar_emb``) is one of the eight embedding gather and gradient
-scatter engines of the accelerator. It is a flat hard block in ASAP7 with LVT
-and RVT cells only and no SLVT cell. It abuts the tensor core on its east edge,
-reaches the memory network on its west edge, and takes the AHB fabric, clocks,
-reset and scan on its north edge. Its ports and registers are specified in the
-Invar-EMB Interface, and its function, floorplan and timing budgets in the
-Invar-EMB Specification.
+scatter engines of the accelerator. It is a flat hard block in ASAP7 with 16
+SRAM macros and LVT and RVT cells only. It abuts the tensor core on its east
+edge, reaches the memory network on its west edge, and takes the AHB fabric,
+clocks, reset and scan on its north edge. Its ports and registers are
+specified in the Invar-EMB Interface, and its function, floorplan and timing
+budgets in the Invar-EMB Specification.
+
+The released block is the routed database of run r11, whose whole sign-off run
+gave SIGNOFF PASS with 28 checks passed. Every measured figure in these notes
+comes from run r11, either from that sign-off run or from the project's own
+reports and hand-off views written on the same database, and every one of
+those own checks passes. The Vt split of the
+final netlist is given below (``invar_emb_vt.txt`` of the hand-off views, run
+r11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Flavour
+     - Instances
+     - Share
+     - Area (um2)
+   * - LVT
+     - 5,413
+     - 5.6%
+     - 722.1
+   * - RVT
+     - 92,021
+     - 94.4%
+     - 12,644.4
+   * - SLVT
+     - 0
+     - 0.0%
+     - 0.0
+   * - Macros
+     - 16
+     -
+     - 8,870.6
+
+Taps and fill are not in the netlist and are not counted.
 
 2 Clocks
 ========
+
+2.1 Clock ports
+---------------
 
 The block takes two clocks, listed below. They have no phase relation in
 ``func``. In ``shift`` the tester drives both clock ports in phase.
@@ -36,13 +74,139 @@ The block takes two clocks, listed below. They have no phase relation in
      - 100 MHz
      - AHB-Lite slave, asynchronous to ``clk_core``
 
-The block synchronizes all crossings between the two clocks itself. The
-external port delays are counted from the mean clock arrival at the block's
-registers, so the chip's timing of a link to a neighbour must use that same
+The block synchronizes all crossings between the two clocks itself.
+
+2.2 Insertion delay and skew
+----------------------------
+
+The block's own clock trees are built and fixed. Their arrival at the register
+clock pins, measured from the clock port on the extracted parasitics of run
+r11, is given below. Minimum, mean, maximum and skew are late arrivals with
+the 5% late derate (clock report of run r11). The mean reference is the
+sign-off figure that the port budgets use, taken midway between the early and
+late arrival of each register with the macros left out (sign-off ``clocks``
+check, run r11). The port spread is the largest distance of a port register
+from that reference, against its bound of 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 11 11 11 10 12 11
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Mean reference (ps)
+     - Port spread (ps)
+   * - ``clk_core``
+     - SS
+     - 13,587
+     - 318.3
+     - 364.6
+     - 387.4
+     - 69.2
+     - 342.0
+     - 20.1 of 55.6
+   * - ``clk_core``
+     - TT
+     - 13,587
+     - 235.5
+     - 272.1
+     - 290.8
+     - 55.3
+     - 255.3
+     - 16.9 of 55.6
+   * - ``clk_core``
+     - FF
+     - 13,587
+     - 189.6
+     - 221.0
+     - 239.7
+     - 50.1
+     - 207.5
+     - 16.9 of 55.6
+   * - ``clk_fabric``
+     - SS
+     - 1,600
+     - 221.9
+     - 243.6
+     - 291.3
+     - 69.4
+     - 222.7
+     - 43.8 of 125.0
+   * - ``clk_fabric``
+     - TT
+     - 1,600
+     - 149.3
+     - 171.3
+     - 210.8
+     - 61.5
+     - 156.9
+     - 36.1 of 125.0
+   * - ``clk_fabric``
+     - FF
+     - 1,600
+     - 110.9
+     - 133.1
+     - 168.6
+     - 57.7
+     - 122.3
+     - 32.4 of 125.0
+
+The worst clock-pin slew at TT is 40.9 ps against the limit of 60 ps, at
+``u_ahb_slave.u_active_sync.stage2_reg/CLK``. The macro clock pins are
+scheduled ahead of the register tree to help hold at the macro inputs (the
+Invar-EMB Specification, section 9.4), and they are not part of the mean
 reference.
+
+2.3 Reference for the port budgets
+----------------------------------
+
+The external delays of section 8.3 count from the mean clock arrival at the
+block's registers, not from the clock pin. The chip must therefore deliver
+each clock to the block's pin earlier than to the neighbour's registers by the
+block's mean reference of section 2.2, so that the block's registers and the
+neighbour's registers are clocked together. A chip tree that balances the
+block's clock pin as if it were one register clocks the block late by the
+whole reference (342.0 ps on ``clk_core`` at SS). That delay comes off the
+setup budget of every output and off the hold margin of every input. The
+hold checks of the block assume a minimum external delay of 0 ps from the same
+reference, so a neighbour's output must not change before the clock edge
+reaches the block's registers at their mean arrival.
+
+The Liberty views of section 9 count from the clock pin and contain the
+insertion delay of each port register, so a chip timing run with them needs no
+latency of its own for the block. They also carry the insertion delay as
+minimum and maximum clock tree paths, listed below for the rising edge (views
+of run r11). These are timed without the driving cell and the derates of
+sign-off, and they are not the mean reference. A chip clock tree built on them
+must still be aligned to the mean reference of section 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS, min / max (ps)
+     - TT, min / max (ps)
+     - FF, min / max (ps)
+   * - ``clk_core``
+     - 249.2 / 320.9
+     - 193.1 / 250.3
+     - 160.1 / 211.4
+   * - ``clk_fabric``
+     - 116.2 / 197.2
+     - 87.9 / 155.0
+     - 71.7 / 131.4
 
 3 Resets
 ========
+
+3.1 Reset ports
+---------------
 
 The block has two resets, listed below. Both are low active.
 
@@ -55,18 +219,52 @@ The block has two resets, listed below. Both are low active.
      - Notes
    * - ``rst_core_n``
      - async
-     - Asserted and released at any time. The block synchronizes it to
-       ``clk_core`` in two stages, so it acts two core cycles after the pin.
+     - Asserted and released at any time. A two-stage synchronizer samples it
+       on ``clk_core``. The core reset is in force from the edge after the
+       first edge that samples the pin low, and ends one edge after the first
+       edge that samples it high.
    * - ``ahb_hresetn``
      - ``clk_fabric``
      - AHB-Lite HRESETn. Its release must be synchronous to ``clk_fabric``.
 
-At power-up both resets must be asserted while both clocks run, for at least
-four cycles of each clock. They may then be released in either order. Later,
-either reset may be asserted alone. A core reset abandons the work in the core,
-and a fabric reset clears the control register and status copies while the core
-finishes what it holds. The outcome of each at the ports is given in the
-Invar-EMB Interface, section 6.
+3.2 Reset order
+---------------
+
+At power-up both resets must be asserted while both clocks run. A pulse of
+``rst_core_n`` that no rising edge of ``clk_core`` samples low has no effect.
+The two resets are independent, and either may be asserted or released in any
+order, also alone. No port accepts a transfer while the logic behind it is in
+reset. The cycle-level outcome of each reset is given in the Invar-EMB
+Interface, section 6.
+
+3.3 Core reset alone
+--------------------
+
+A core reset abandons every batch that the core holds and clears the counters.
+While it is in force, ``west_id_ready`` and ``east_grad_ready`` are low.
+``west_rreq_valid`` and ``west_sadd_valid`` are low, and a request waiting for
+ready is abandoned. ``east_pool_valid``, ``east_pool_last`` and
+``east_pool_avail`` are low, so a drain in progress stops. Beats on
+``west_rrsp`` and strobes on ``east_drain_strobe`` are ignored and not counted.
+Memory may have applied some of the four scatter-add writes of a row and not
+the others, and the pooled rows of an interrupted drain are incomplete.
+
+After the reset ends, no read is issued for 1,024 core cycles, and beats of
+the abandoned reads are dropped and counted as stale. The ID and gradient
+links stay closed until the core has seen the enable low and then high
+(section 4.3). The fabric domain runs on, and status reads return the last
+snapshot until the status handshake has restarted.
+
+3.4 Fabric reset alone
+----------------------
+
+While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
+and no transfer is taken. The reset clears CTRL.enable, the pending enable and
+the status copies, and keeps the descriptors. The core sees the enable fall
+within three core cycles and takes no new ID, also inside a batch. It finishes
+the batches that it holds with the descriptors unchanged, and its counters are
+not cleared. A transfer whose address phase is in the first cycle after
+``ahb_hresetn`` rises is taken normally.
 
 4 Software
 ==========
@@ -74,24 +272,32 @@ Invar-EMB Interface, section 6.
 4.1 Start-up
 ------------
 
-The descriptors have no reset, so their contents after power-up are undefined.
-Software starts the block as follows:
+The descriptors have no reset, so their contents after power-up are undefined
+and a descriptor not yet written may read as valid. Software starts the block
+as follows:
 
 1. Release both resets.
-2. Write all 16 descriptors (ROW_BASE, GRAD_BASE and ROWS of each table), with
+2. Read STATUS until STATUS.lock is 0.
+3. Write all 16 descriptors (ROW_BASE, GRAD_BASE and ROWS of each table), with
    valid at 0 in ROWS for each unused table. A row count must not exceed
    2^26.
-3. Set CTRL.enable.
-4. Start the ID link and the tensor core's side of the batch.
+4. Set CTRL.enable.
+5. Start the ID link and the tensor core's side of the batch.
+
+The enable must not be set before all 16 descriptors are written.
 
 4.2 Changing descriptors
 ------------------------
 
-Descriptor writes are refused with an AHB ERROR while STATUS.lock is 1. To
-change a descriptor, software clears CTRL.enable, waits until STATUS.lock reads
-0, writes the descriptor and sets CTRL.enable again. The lock stays set until
-the core has finished all batches that it holds, so the enable should be
-cleared at a batch boundary of the ID link.
+Descriptor writes are refused with an AHB ERROR, and change nothing, while
+STATUS.lock is 1. The lock is set while CTRL.enable is 1, while STATUS.active
+is 1, while an enable that software has set is not yet seen as active, and for
+four ``clk_fabric`` cycles after the enable falls. A descriptor write that
+directly follows the write that sets the enable therefore gets ERROR. To change
+a descriptor, software clears CTRL.enable, waits until STATUS.lock reads 0,
+writes the descriptor and sets CTRL.enable again. The lock stays set until the
+core has finished all batches that it holds, so the enable should be cleared
+at a batch boundary of the ID link. Writes to CTRL are always taken.
 
 4.3 After a core reset
 ----------------------
@@ -119,10 +325,13 @@ the Invar-EMB Interface, section 2.
 
 * It pulses ``east_drain_strobe`` for one cycle for each forward batch, and
   strobes again only after it has seen ``east_pool_last`` of the previous
-  drain. A strobe may come before the sums are complete.
-* It takes 128 consecutive pooled beats without a ready, the first in the
-  sixth cycle after the later of the strobe and the rise of
-  ``east_pool_avail``.
+  drain. A strobe may come before the sums are complete, and it is then held.
+* It takes 128 consecutive pooled beats without a ready. With T the later of
+  the strobe cycle and the first cycle of ``east_pool_avail``, the first beat
+  is driven in cycle T + 6.
+* A strobe that arrives while one is held or while a drain runs is ignored and
+  counted in STAT_ERROR.strobe. A strobe in the cycle after ``east_pool_last``
+  is accepted.
 * It drains forward batches and sends gradients in the order in which the
   batches were sent on the ID link. Otherwise the block and the tensor core can
   wait for each other.
@@ -131,6 +340,9 @@ the Invar-EMB Interface, section 2.
   valid and data steady until ``east_grad_ready`` takes them.
 * After a core reset it restarts at a batch boundary and does not resume an
   interrupted gradient stream.
+
+The workload run of the testbench measured the drain latency at 6 cycles in
+every batch, against the bound of 7 (sign-off ``goals`` check, run r11).
 
 6 Memory network and ID source
 ==============================
@@ -189,10 +401,17 @@ The scan ports and their levels in each mode are listed below.
      - data
      - Chain outputs
 
-The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, balanced
-to one flop and about 1,590 flops long each (estimate). A chain changes clock
-domain at most once, through a lockup latch. The core reset synchronizer and
-the synchronizer stages of the clock-domain crossings are not on the chains.
+The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,895
+flops each, 15,160 scan flops in all. The scan shift simulation of the final
+netlist shifted a pattern through every chain to ``scan_out`` (run r11). The
+netlist holds one lockup latch (``scan_lockup_7``), where a chain passes from
+``clk_core`` flops to ``clk_fabric`` flops (sign-off ``structure`` check, run
+r11). The core reset synchronizer and the synchronizer stages of the
+clock-domain crossings are not on the chains.
+
+In ``shift`` the external delay of ``scan_in`` and ``scan_out`` is 2.5 ns
+against the 10 ns period. Shift mode has 4.44 ns of setup slack at SS and
+1.0 ps of hold slack at FF (sign-off ``slack`` check, run r11).
 
 8 Physical
 ==========
@@ -202,38 +421,126 @@ the synchronizer stages of the clock-domain crossings are not on the chains.
 
 The block is a 2:1 rectangle with its long axis from west to east. The die is
 291.60 x 145.80 um and the core 287.28 x 143.64 um, fixed at RTL freeze for
-52% starting utilization. Signals use M1 to M7. M8 and M9 carry the supply
-mesh and the block's supply pins (VDD and VSS).
+52% starting utilization (51.8% at the floorplan). The routed block fills
+54.4% of the core with 13,366.5 um2 of cells and 8,870.6 um2 of macros
+(sign-off, run r11). Signal wires are on M2 to M7, and no signal net is routed
+above M7. M8 and M9 carry the supply mesh, and M9 carries the block's supply
+pins.
 
 8.2 Pins
 --------
 
-The pins are placed on the edges below, listed from north to south or from
-west to east.
+The signal pins are grouped by interface as listed below, from the abstract
+of run r11. West and east spans are measured from the south edge and north
+spans from the west edge, at the pin centres.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 26 9 9 16 10 10 10 10
 
-   * - Edge
-     - Pins in order
-     - Neighbour
-   * - West
-     - ID link, read request, scatter-add, read return
-     - Memory network, two tiles away
-   * - East
-     - Pooled output (north half), strobe and avail (middle), gradient input
-       (south half)
-     - Tensor core, abutted
-   * - North
-     - AHB-Lite, clocks, reset, scan
-     - Fabric, clock and reset distribution, tester
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - M4
+     - M5
+     - M6
+     - M7
+   * - ``west_id``
+     - 67
+     - West
+     - 133.9 to 143.7
+     - 22
+     -
+     - 45
+     -
+   * - ``west_rreq``
+     - 40
+     - West
+     - 126.1 to 129.8
+     - 40
+     -
+     -
+     -
+   * - ``west_sadd``
+     - 548
+     - West
+     - 43.0 to 112.4
+     - 369
+     -
+     - 179
+     -
+   * - ``west_rrsp``
+     - 264
+     - West
+     - 15.5 to 41.0
+     - 99
+     -
+     - 165
+     -
+   * - ``east_pool`` (valid, data, last)
+     - 258
+     - East
+     - 75.0 to 119.1
+     - 215
+     -
+     - 43
+     -
+   * - ``east_pool_avail``, ``east_drain_strobe``
+     - 2
+     - East
+     - 72.0 to 72.1
+     -
+     -
+     - 2
+     -
+   * - ``east_grad``
+     - 259
+     - East
+     - 20.0 to 70.9
+     - 220
+     -
+     - 39
+     -
+   * - ``scan_out``, ``scan_mode``, ``scan_en``, ``scan_in``
+     - 18
+     - North
+     - 185.7 to 202.2
+     -
+     - 18
+     -
+     -
+   * - ``rst_core_n``, ``clk_fabric``, ``clk_core``
+     - 3
+     - North
+     - 204.3 to 207.0
+     -
+     - 3
+     -
+     -
+   * - ``ahb``
+     - 87
+     - North
+     - 209.0 to 289.5
+     -
+     - 58
+     -
+     - 29
+
+The west edge holds 919 pins, the east edge 519 and the north edge 108, 1,546
+signal pins in all. No pin is on the south edge. Pin shapes are 0.084 x 0.024
+um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.069 um
+on M7, at the die edge. The pins of each group were placed after a first
+global placement beside the cells that they serve, so a group need not fill
+its planned stretch of edge (flow script ``flow/pins.tcl``).
 
 8.3 Timing at the ports
 -----------------------
 
-The neighbours are given the external delays below, counted from the mean clock
-arrival at the block's registers. All ports are registered inside the block.
+The neighbours are given the external delays below, counted from the mean
+clock arrival of section 2.3. The minimum external delay is 0 ps on every
+budgeted port. All ports are registered inside the block, and five outputs
+have a gate after their register (section 9.2).
 
 .. list-table::
    :header-rows: 1
@@ -252,55 +559,312 @@ arrival at the block's registers. All ports are registered inside the block.
      - 1,125 ps
      - ``clk_fabric``, 2.5 ns
 
-8.4 Power
+The port timing of the Liberty views is given below for each group, as the
+worst figure of the group in ps at SS, TT and FF (``make check-views``, run
+r11). Setup and hold are the largest requirements at the pin, relative to the
+clock edge at the block's clock pin, so they contain the insertion delay. A
+negative setup lets data arrive after that edge. Clock-to-output is the latest
+arrival at the pin, at the load of the block's own port net with no external
+load. The model and the block's own timing of the same database agreed within
+0.0004 ps in every group shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 23 23 22
+
+   * - Group
+     - In
+     - Out
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+     - Clock to output SS / TT / FF
+   * - ``west_id``
+     - 66
+     - 1
+     - 81.5 / 17.1 / -15.0
+     - 223.3 / 183.0 / 156.0
+     - 652.9 / 465.6 / 358.8
+   * - ``west_rreq``
+     - 1
+     - 39
+     - 27.4 / 0.1 / -14.2
+     - 200.9 / 162.0 / 137.9
+     - 609.2 / 439.4 / 354.3
+   * - ``west_rrsp``
+     - 264
+     - 0
+     - -122.0 / -115.2 / -106.6
+     - 231.7 / 179.3 / 153.7
+     -
+   * - ``west_sadd``
+     - 1
+     - 547
+     - 96.8 / 66.8 / 59.7
+     - 181.7 / 146.8 / 123.6
+     - 656.8 / 495.3 / 406.9
+   * - ``east_pool``
+     - 0
+     - 259
+     -
+     -
+     - 716.6 / 530.3 / 423.1
+   * - ``east_drain``
+     - 1
+     - 0
+     - -107.7 / -78.0 / -64.5
+     - 148.5 / 107.5 / 90.6
+     -
+   * - ``east_grad``
+     - 258
+     - 1
+     - -98.9 / -85.3 / -70.6
+     - 211.2 / 168.2 / 148.0
+     - 761.1 / 571.0 / 460.0
+   * - ``ahb``
+     - 53
+     - 34
+     - 259.5 / 178.6 / 131.7
+     - 94.2 / 77.9 / 70.3
+     - 308.2 / 226.1 / 179.6
+   * - ``rst_core_n``
+     - 1
+     - 0
+     - -215.1 / -169.5 / -144.1
+     -
+     -
+   * - ``scan``
+     - 10
+     - 8
+     - 11.4 / 8.6 / 2.8
+     - see below
+     - 612.2 / 447.3 / 356.7
+
+In this check ``east_pool`` holds ``east_pool_avail`` and ``east_drain`` holds
+``east_drain_strobe``. The scan group counts ``scan_en`` and ``scan_mode``
+among its inputs, although they are held constant in ``func`` and carry no
+timing. ``scan_in`` carries nothing in ``func`` and is held at 0 there, so
+the views have no hold arc on it, as the block's own timing has no hold check
+on it.
+
+8.4 Supply pins and grid
+------------------------
+
+The block has one supply, VDD, and one ground, VSS, each a single pin of
+vertical M9 stripes across the full height of the die (1.07 to 144.73 um). The
+stripes are listed below from the abstract of run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 14 46
+
+   * - Pin
+     - Stripes
+     - Width (um)
+     - Pitch (um)
+     - West edges of the stripes (um)
+   * - VDD
+     - 13
+     - 1.6
+     - 21.6
+     - 8.96 to 268.16
+   * - VSS
+     - 14
+     - 1.6
+     - 21.6
+     - 5.36 to 286.16
+
+The grid inside the block is built by ``flow/pdn.tcl`` with the layers below.
+M5, M7 and M9 run north to south, and M6 and M8 west to east. The macros' M4
+supply pins are joined to the M5 straps that run over them, with a 1.0 um halo
+around each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 16 14 14
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - Rails on the cell rows
+     - 0.018
+     -
+     - 0.270 (row)
+     -
+   * - M5
+     - Straps over rows and macros
+     - 0.120
+     - 0.072
+     - 2.700
+     - 0.300
+   * - M6
+     - Straps
+     - 0.288
+     - 0.096
+     - 10.800
+     - 0.513
+   * - M7
+     - Straps linking M6 and M8
+     - 0.544
+     - 0.224
+     - 5.400
+     - 1.828
+   * - M8
+     - Mesh
+     - 1.600
+     - 2.000
+     - 10.800
+     - 5.000
+   * - M9
+     - Mesh and supply pins
+     - 1.600
+     - 2.000
+     - 21.600
+     - 4.000
+
+The static IR drop of the block, with ideal supplies at its M9 pins and the
+macros at the figures of the Invar-EMB Specification, section 10.5, is given
+below (sign-off ``ir`` check, run r11). The limit of 2% is per rail and covers
+the drop of all levels together, because the drop in the chip's grid above the
+block's pins adds to the block's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 22 34
+
+   * - Rail
+     - Block drop
+     - Limit
+     - Left to the chip
+     - Worst point
+   * - VDD
+     - 1.54% (10.8 mV)
+     - 2%
+     - 0.46% (3.2 mV)
+     - ``u_back.u_adder_array.g_slice[6]`` register file macro
+   * - VSS
+     - 1.54% (10.8 mV)
+     - 2%
+     - 0.46% (3.2 mV)
+     - ``u_back.u_adder_array.g_slice[2]`` register file macro
+
+In the report 10.8 mV is 1.54% of the rail, which puts the rail at 0.70 V and
+the limit at 14.0 mV. The chip's grid must therefore hold its own static drop
+to the VDD and VSS pins of each Invar-EMB to 0.46% of the supply. The block's
+drop rests on macro power taken from the specification, so it is an estimate.
+
+8.5 Power
 ---------
 
-The block is fed at its M9 supply pins. Its static IR drop is held to 2%
-per rail, with the macros at 3 mW per ``fakeram_256x64``, 2 mW per
-``fakeram7_256x32``, 5 mW per ``fakeram7_64x256`` and 3.5 mW per
-``fakeregfile_128x64``. The drop in the chip's grid above the block's pins adds
-to this, so the chip's budget for the rail must leave the block its 2%.
+The power of the block on the testbench's workload run, in ``func`` at TT with
+both clocks at their ``func`` periods, is given below (sign-off ``power``
+check, run r11). Activity is annotated on all 348,833 pins. It comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power (mW)
+   * - Clock tree
+     - 13.5
+   * - Registers
+     - 16.6
+   * - Combinational cells
+     - 8.5
+   * - Macros
+     - 114.4
+   * - Total
+     - 153.1
+
+The macro power is what the macros' typical-only Liberty views and the macro
+figures of the Invar-EMB Specification, section 10.5, give, so the macro row
+and the total are estimates. The same report splits the total into 84.6 mW of
+internal, 12.5 mW of switching and 2.1 mW of leakage power. These add to
+99.1 mW, and the 54.0 mW left over equals the specification's figures for the
+16 macros, so the macros may be counted both from their Liberty views and from
+those figures. The workload lasted 53.6 us and used 8.2 uJ.
 
 9 Hand-off views
 ================
 
-The repository's Makefile builds the views below from the routed database.
+9.1 Views
+---------
+
+``make views`` builds the views below from the routed database into
+``build/invar_emb/views``. Each corner's SPEF and Liberty model come from a
+session of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of the block with its macros, for chip assembly
-   * - LEF
-     - Abstract with outline, pins and routing blockages, for chip placement
-       and routing
-   * - Liberty
-     - Timing model of the block's ports at the sign-off corners
-   * - Netlist
-     - Final Verilog netlist with scan, for chip simulation and equivalence
-   * - SPEF
+   * - ``invar_emb.gds``
+     - Copy of the final layout (``8_final.gds``), for chip assembly
+   * - ``invar_emb.lef``
+     - Abstract with outline, pins and routing blockages, written by the slow
+       session, for chip placement and routing
+   * - ``invar_emb_slow.lib``, ``invar_emb_typical.lib``,
+       ``invar_emb_fast.lib``
+     - Timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - ``invar_emb.v``
+     - Copy of the final netlist with scan (``8_final.v``), for chip simulation
+       and equivalence
+   * - ``invar_emb_slow.spef``, ``invar_emb_typical.spef``,
+       ``invar_emb_fast.spef``
      - Parasitics extracted from the routed block
-   * - SDC
-     - Constraints of the block in each mode (``func`` and ``shift``)
+   * - ``invar_emb_func.sdc``, ``invar_emb_shift.sdc``
+     - The block's own constraint files of each mode, joined in the order
+       that sign-off reads them
+   * - ``invar_emb_vt.txt``
+     - Instance count and area of each Vt flavour in the netlist
 
-The views are built by ``make views`` into ``build/invar_emb/views``, with the
-GDS and netlist from ``make gds``. Each corner's SPEF and Liberty model come
-from a session of their own, so the fast model holds fast clock-to-output
-times. The SDC views join the block's own constraint files of each mode and
-still source the sign-off command's helper for the port budgets.
+``make check-views`` compares the abstract with the block's ports and outline,
+and each port group's setup, hold and clock-to-output in the Liberty views with
+the block's own timing of the same database at every corner, and passes on
+run r11 with the views and block within 0.0004 ps of each other. ``make test-check-views`` feeds the check three damaged views (a slow
+model with the ``east_grad`` setup raised by 20 ps, the fast model given as
+the slow one, and an abstract without ``east_drain_strobe``), and the check
+refused all three on run r11.
 
-The macro views are typical only, so the timing in the Liberty view is an
-estimate where it passes through a macro. The model carries no derate and
-assumes ideal input slews. Five outputs (``east_pool_valid``,
-``east_grad_ready``, ``west_sadd_valid``, ``west_id_ready`` and
-``west_rreq_valid``) are gated after their flop by the synchronized core
-reset, so they have a second, shorter path. The model keeps only the later
-arrival, which at FF was up to 181 ps later than the earliest change
-(``east_pool_valid`` on the routed layout of run r04), so hold at the
-neighbour must be checked against the
-flat netlist and SPEF rather than the model. In the LEF the macro and cell
-area is blocked on M1 to M9, and in the GDS the SRAM macros are outlines only,
-since the kit ships no layout for them.
+9.2 Limits of the views
+-----------------------
+
+The views leave out the points below, which the chip must cover by other
+means.
+
+* The macro timing views are typical only, so every figure in the Liberty
+  views that passes through a macro is an estimate.
+* The models carry no derate. They are written without a driving cell, so
+  they assume ideal input slews.
+* ``rst_core_n``, ``scan_in`` and ``scan_out`` are bounded in the block by a
+  maximum delay that ignores clock latency. The models fold the clock latency
+  into their arcs all the same, so a chip timing run treats them as ordinary
+  clocked pins.
+* Only the latest clock-to-output of each output is modelled. Five outputs
+  (``west_id_ready``, ``west_rreq_valid``, ``west_sadd_valid``,
+  ``east_pool_valid`` and ``east_grad_ready``) are gated after their register
+  by the synchronized core reset, so they have a second, shorter path, which
+  the models leave out. Hold at the neighbour must be checked against the flat
+  netlist and SPEF rather than the models.
+* VDD and VSS appear in the Liberty views as plain input pins of zero
+  capacitance, not as ``pg_pin`` groups.
+* The LEF obstruction covers the whole block on M1 to M9, so the chip cannot
+  route over the block on any of these layers and meets the block's supply
+  only at the M9 pins.
+* The kit has one set of extraction rules, so the three SPEF files carry the
+  same parasitics and the corners differ only in their Liberty.
+* The kit ships no layout for the four SRAM macro types. The GDS holds none
+  inside the macros, and sign-off's DRC and LVS took them as black boxes from
+  their LEF pins.
+* The SDC views still source the sign-off command's helper
+  (``/opt/signoff/sdc.tcl``), which sets the port budgets at the mean clock
+  arrival of the routed block, so they can be read only where that file is
+  installed.
