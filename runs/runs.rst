@@ -193,4 +193,23 @@ reports them. Area is the standard-cell area.
      - 0 router violations; drc check passes (deck on 90 of 450 windows)
      - 13,367
      - r10_global_route_stage.rst
-
+   * - r11
+     - database of d4586d5 (r10's stages, ECO again), sign-off at e812d14
+     - Vt-swap and slew ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +11.2 (sign-off, SS, extracted)
+     - 0
+     - +1.0 (sign-off, FF)
+     - 0
+     - 0 router violations; drc check passes (deck on 90 of 450 windows)
+     - 13,367
+     - r11_signoff_pass.rst
+   * - r12
+     - 930f4dd, placement onward on r10's grid
+     - detailed route, ECO (no swap needed), GDS
+     - +5.2 (flow extraction, SS)
+     - 0
+     - +1.4 (flow extraction, FF)
+     - 0
+     - 0 router violations
+     - 13,328
+     - r12_port_buffers_and_pin_access.rst

@@ -24,8 +24,11 @@ the constraints of commit e812d14. The project's own checks pass on it too
 The block is signed off only for that database. The committed flow has moved
 on since (commit 930f4dd: port buffers at their pins, more room for pin access
 in global route, a root buffer on `clk_fabric`), and `make signoff` has not
-yet given SIGNOFF PASS on what it builds from a clean checkout. Run r12 takes
-the new flow through detailed routing (run r12).
+yet given SIGNOFF PASS on what it builds from a clean checkout. Run r12 took
+the new flow from placement to GDS on run r10's grid: no slew violation
+before the ECO, 0 router violations, and `--only electrical,slack` passes
+with setup +5.2 ps and hold +1.4 ps (run r12). Its whole sign-off has not
+run.
 
 ## RTL freeze
 
@@ -80,12 +83,12 @@ of run r10 after the ECO, and the project's own checks pass on it.
 Open, each with its run record:
 
 * `make signoff` on the committed flow has not yet given SIGNOFF PASS from
-  a clean checkout. Run r12 takes the flow of commit 930f4dd through
-  detailed routing (run r12, section 6).
+  a clean checkout. Run r12 took the flow of commit 930f4dd to GDS, and only
+  its electrical and slack checks ran (run r12, section 6).
 * Detailed routing takes far longer than the aim of about 90 minutes and
-  needs about 33 GB. More room on M2 and M3 cut the first pass's violations
-  by 13% (run r12, section 3); the memory is unchanged and its cause was not
-  found.
+  needs about 36 GB. More room on M2 and M3 cut the first pass's violations
+  by 13% and the stage from 3 h 8 min to 2 h 13 min (run r12, section 3);
+  the memory is unchanged and its cause was not found.
 * CI takes about 32 minutes (1,934 s measured on a clean clone with the
   steps side by side), against an aim of 20. Most of what is left is one
   sign-off timing audit of `shift` and the placement of CI's database.
