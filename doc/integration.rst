@@ -864,7 +864,7 @@ means.
 * The kit ships no layout for the four SRAM macro types. The GDS holds none
   inside the macros, and sign-off's DRC and LVS took them as black boxes from
   their LEF pins.
-* The SDC views still source the sign-off command's helper
+* The SDC views still source the sign-off command's script
   (``/opt/signoff/sdc.tcl``), which sets the port budgets at the mean clock
   arrival of the routed block, so they can be read only where that file is
   installed.

@@ -14,7 +14,7 @@ reads the same exceptions either way, but the stages' input hashes differ
 and a make in this folder would place the block again. Stitching ran with
 the scan-enable check of commit 930f4dd's parent, which reports the same and
 only takes longer. Every stage ran at eight threads, beside the sign-off
-runs of run r11 and the helpers' runs, so stage times are longer than on an
+runs of run r11 and other runs, so stage times are longer than on an
 idle machine.
 
 Three changes were judged at placement, the tree and global route.
