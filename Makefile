@@ -5,6 +5,7 @@
 SHELL     := bash
 THREADS   := 8
 RECORD    := 0
+RELEASE   := 0
 PYTHON    ?= python3
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
@@ -159,8 +160,10 @@ ci:
 
 # The whole block from this checkout to GDS and views, then the
 # sign-off command and the project's own checks. Hours, outside CI.
+# RECORD=1 writes the run's figures to runs/signoff.csv; RELEASE=1
+# applies the sign-off command's release bars.
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/run_signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) bash scripts/run_signoff.sh
 
 # ------------------------------------------------------------------
 # Housekeeping

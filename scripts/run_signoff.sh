@@ -9,6 +9,9 @@ record_args=()
 if [ "${RECORD:-0}" = 1 ]; then
     record_args=(--record)
 fi
+if [ "${RELEASE:-0}" = 1 ]; then
+    record_args+=(--release)
+fi
 passed=0
 failed=0
 failures=""
@@ -48,11 +51,22 @@ fi
 # Sign-off command
 # ------------------------------------------------------------------
 
-step signoff signoff run signoff/invar_emb.toml -j "$threads" "${record_args[@]}"
+# The sign-off command runs in the background at THREADS cores while
+# the views and own checks below run beside it at OWN_THREADS, so
+# that the two together fill the machine. Both only read the built
+# database; the views write under build/views.
+sign_start=$(date +%s)
+echo "=== signoff: signoff run signoff/invar_emb.toml -j $threads ${record_args[*]}"
+( signoff run signoff/invar_emb.toml -j "$threads" "${record_args[@]}" \
+      >"$log_dir/signoff.log" 2>&1
+  echo $? >"$log_dir/signoff.rc" ) &
+sign_pid=$!
 
 # ------------------------------------------------------------------
 # Hand-off views and own checks
 # ------------------------------------------------------------------
+
+threads="${OWN_THREADS:-7}"
 
 step views         make views THREADS="$threads"
 step views_check   make check-views THREADS="$threads"
@@ -69,6 +83,21 @@ step exceptions    make exception-report THREADS="$threads"
 step exceptions_refuse make test-exception-report THREADS="$threads"
 step hold_report   make hold-report HOLD_DB=8_final THREADS="$threads"
 step mutant_proofs make prove-mutants
+
+# The sign-off command's verdict. A missing exit code (the run was
+# killed) counts as a failure.
+wait "$sign_pid"
+sign_rc=$(cat "$log_dir/signoff.rc" 2>/dev/null || echo missing)
+if [ "$sign_rc" = 0 ]; then
+    passed=$((passed + 1))
+    echo "--- signoff passed in $(( $(date +%s) - sign_start )) s"
+    tail -n 6 "$log_dir/signoff.log"
+else
+    failed=$((failed + 1))
+    failures="$failures signoff"
+    echo "--- signoff FAILED (exit $sign_rc) in $(( $(date +%s) - sign_start )) s"
+    tail -n 40 "$log_dir/signoff.log"
+fi
 
 echo "$passed passed, $failed failed:$failures"
 [ "$failed" -eq 0 ]
