@@ -403,7 +403,10 @@ The mutant check run alone at commit d4586d5 caught 28 of 30 mutants over all
 modules and 18 of 20 control mutants, against bars of 26 and 14. It left the
 same four survivors as the sign-off run of commit 41c88fd. The check's own
 proofs did not finish on mutants 14, 101 and 106. Mutant 17 changes the clock
-pin of a macro, which the check does not set aside. The check names a mutant
+pin of a macro, which the check does not set aside. The project's own proofs
+(``make prove-mutants``) show that no port can tell mutants 14, 101 and 106
+from the design (sections 4.1 and 4.2). Mutant 17 stays argued, not proved
+(section 4.3). The check names a mutant
 by one net of the flattened design, which can be an alias of the net in the
 RTL, and by the source line that Yosys gives the changed cell. The check's
 text and the change that it stands for are listed below.
@@ -500,12 +503,136 @@ of ABC time. With the proof time cut to 2 s, the sorter step ends undecided
 and the target fails. The mutant check does not read these proofs and still
 counts mutant 106 as a survivor.
 
-4.2 Mutants 14, 101 and 17, still surviving
--------------------------------------------
+4.2 Mutants 14 and 101, proved
+------------------------------
 
-By the arguments below, no port behaviour of the Invar-EMB Interface shows
-these three mutants, so no testbench run can catch them. None of the
-arguments has been proved. Each is given below with the reason.
+Each of the two mutants changes only the next value of one registered busy
+flag, ``front_busy`` for mutant 14 and ``back_busy`` for mutant 101, and the
+only reader of either flag is the next value of ``core_active`` in
+``emb_control``. While ``core_active`` takes the same next value in both
+designs, the mutant therefore stays in the state of the good design with only
+that flag replaced, and every port, ``core_active`` into the fabric domain
+included, behaves the same. It is enough to show on the good design alone that
+in every reachable state in which the flag and its mutant copy differ, another
+term of the next ``core_active`` is 1. The mutant copy is a register beside the
+design that takes the flag's next value without the faulty term.
+
+The checks are made on the core domain without the AHB slave, the status
+crossing and the reset synchronizer. The enable, the descriptors and the core
+reset are free inputs in every cycle, the 16 macros are cut out with free read
+data, and registers without a reset start undefined. The only constraint is a
+core reset in the first cycle, which the Invar-EMB Interface, section 5,
+requires at power-up. Nets that steer no batch are cut to free inputs as well,
+among them the range check, the merge compare, the merger's pass ends and load
+counts, and the staging and translation signals that the adder array and
+``back_busy`` read. A cut net may take any value in any cycle, so a result
+proved with the cut holds without it.
+
+The masking term is the pass queue (``head_valid_next``). ABC's ``pdr`` did not
+converge on that statement over the core domain in 25 minutes, so it is proved
+in six steps, each of which assumes only what earlier steps proved. Two
+counters beside the design count the batches that the front end holds, from
+``batch_open`` to ``map_done``, and those that the back end holds, from
+``map_done`` to the pop of the pass queue. Both saturate at 15, so each is a
+lower bound of the true count. The steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 46 26
+
+   * - Step
+     - Run
+     - What is proved
+     - Model
+   * - 1
+     - ``busy_framing``
+     - The ingress port count equals the framing count advanced by the words
+       in the main and skid registers.
+     - Core domain
+   * - 2
+     - ``busy_drain_start``
+     - The drain reads entry 0 exactly in the cycle after it starts.
+     - Core domain
+   * - 3
+     - ``busy_front``
+     - ``map_done`` never comes while the front-end count is 0, and the count
+       is not 0 in the cycle after ``front_busy`` and its mutant copy differ.
+     - Front end alone, with ``id_accept_en``, ``id_last_slot`` and
+       ``map_free`` free, step 1 assumed
+   * - 4
+     - ``busy_back``
+     - No pop of the pass queue comes while the back-end count is 0, and the
+       count is not 0 in the cycle after ``back_busy`` and its mutant copy
+       differ.
+     - Back end and control alone, with every front-end output and the
+       drain's entry counter free, step 2 assumed
+   * - 5
+     - ``mutant_14_queue``, ``mutant_101_queue``
+     - The pass queue count equals the sum of the two counts, which never
+       exceeds 4, and it is not 0 in the cycle after the flag and its mutant
+       copy differ.
+     - Core domain, steps 1, 3 and 4 assumed
+   * - 6
+     - ``mutant_14_masked``, ``mutant_101_masked``
+     - Wherever the flag and its mutant copy differ, another term of the next
+       ``core_active`` is 1.
+     - Core domain, steps 1, 3, 4 and 5 assumed
+
+Step 6 compares registered copies of the difference and of the other terms,
+one cycle late, because step 5 speaks of the queue count in the cycle that
+follows the difference.
+
+``make prove-mutants`` runs the steps together with the runs that must fail,
+which are listed below. Each step first searches 30 cycles with ``bmc3`` for at
+most 60 s and then runs ``pdr`` for at most 900 s. A step that is neither
+proved nor failed fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - What it shows
+   * - ``control_14_no_queue``
+     - differs
+     - Step 6 of mutant 14 without the pass queue among the other terms fails
+       in frame 13.
+   * - ``control_101_no_queue``
+     - differs
+     - Step 6 of mutant 101 without the pass queue fails in frame 19.
+   * - ``control_port_count``
+     - differs
+     - Step 1 finds a port count that steps by two IDs in frame 5.
+   * - ``control_drain_entry``
+     - differs
+     - Step 2 finds a drain that starts at entry 1 in frame 22.
+   * - ``control_double_map``
+     - differs
+     - Step 3 finds a ``map_done`` raised also at the end of the last pass in
+       frame 13.
+   * - ``control_double_drain``
+     - differs
+     - Step 4 finds a ``drain_done`` raised also at the first pooled beat in
+       frame 13.
+   * - ``control_early_pop``
+     - differs
+     - Step 5 finds a pass queue that is also popped at ``map_release`` in
+       frame 19.
+
+The whole target ran in 8 min 43 s on one core, at the commit that added
+these proofs, of which the back-end step took 357 s of ``pdr`` time and the
+front-end step 13 s.
+Every other step was proved in less than a second of ``pdr`` time. The mutant
+check does not read these proofs and still counts mutants 14 and 101 as
+survivors.
+
+4.3 Mutant 17, still surviving
+------------------------------
+
+By the argument below, no port behaviour of the Invar-EMB Interface shows
+mutant 17, so no testbench run can catch it. The argument has not been proved,
+for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -514,30 +641,6 @@ arguments has been proved. Each is given below with the reason.
    * - No.
      - Why no port shows it
      - Why it is not proved
-   * - 14
-     - ``front_busy`` is read only by ``core_active`` in ``emb_control``,
-       which also holds ``head_valid_next``. The merger is busy only from
-       ``load_begin`` of a batch to the end of that batch's last pass. The
-       batch entered the pass queue with its first ID and leaves it at the
-       end of its drain or combine, which follow ``map_done`` and so the last
-       pass by more than the one cycle that ``front_busy`` lags.
-     - The masking term is the pass queue, which counts ``batch_open`` from
-       the front end and ``drain_done`` and ``combine_done`` from the back
-       end, so the smallest unit that holds the argument is the whole core
-       domain. A miter of that domain, with the AHB slave, the status
-       crossing and the 16 macros cut out (26,082 registers in the two
-       copies), was left undecided by ABC's ``dprove`` after 25 minutes.
-       That miter is not part of ``make prove-mutants``.
-   * - 101
-     - The adder array's ``busy`` reaches only the registered ``back_busy``
-       and then ``core_active``. The four terms are set from ``map_go`` of a
-       batch until its sums are complete or its last result has left the
-       pipeline, while the batch is in the pass queue. ``bwd_flush`` falls
-       one cycle before ``combine_done`` pops the queue, and ``grads_in``,
-       which stays in the term, falls at the same edge as ``bwd_flush``.
-     - As for mutant 14, the argument rests on the pass queue and on events
-       from the whole back end. The core-domain miter built for it was left
-       undecided in the same way.
    * - 17
      - Every write input of the register file comes from a register on the
        rising edge, so the falling-edge write stores the same word at the

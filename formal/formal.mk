@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# formal.mk   equivalence proofs of surviving mutants
+# formal.mk   proofs of surviving mutants
 # ------------------------------------------------------------------
 
-# Included by the top Makefile. It stays outside CI, since the sorter
-# proof takes about half a minute of ABC time.
+# Included by the top Makefile. It stays outside CI, since the back-end
+# step of mutants 14 and 101 takes about five minutes of ABC time.
 
 .PHONY: prove-mutants
 
