@@ -107,6 +107,10 @@ test-check-floorplan: $(RESULT)/3_1_floorplan.odb $(RESULT)/4_1_global_place.odb
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-placement-image: $(RESULT)/4_place.def
-	$(KLAYOUT_PYTHON) scripts/placement_image.py $(RESULT)/4_place.def runs/placement.png \
+# The final placement by default; PLACEMENT_DEF=build/invar_emb/4_place.def
+# gives the placement stage's.
+PLACEMENT_DEF ?= $(RESULT)/8_final.def
+
+placement-image: $(PLACEMENT_DEF)
+	$(KLAYOUT_PYTHON) scripts/placement_image.py $(PLACEMENT_DEF) runs/placement.png \
 	    $(LIB)/lef/*.lef

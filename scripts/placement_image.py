@@ -29,6 +29,8 @@ UNITS = [
     ("u_control",                "#8c564b"),
     ("u_status_xfer",            "#c5b0d5"),
 ]
+CLOCK_COLOUR = "#000080"
+HOLD_COLOUR = "#e377c2"
 OTHER_COLOUR = "#7f7f7f"
 MACRO_COLOUR = "#404040"
 PIN_COLOUR = "#000000"
@@ -94,6 +96,9 @@ def main():
     top.shapes(layer("#ffffff")).insert(kdb.Box(*die))
     missing = set()
     for name, master, x, y, orient in placed:
+        # Fill and decap cells would hide the logic under them
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -106,6 +111,10 @@ def main():
             colour = MACRO_COLOUR
         elif master.startswith("TAPCELL"):
             colour = TAP_COLOUR
+        elif name.startswith(("clkbuf", "clkload", "clock_root", "clock_tap")):
+            colour = CLOCK_COLOUR
+        elif name.startswith("hold"):
+            colour = HOLD_COLOUR
         else:
             colour = next((c for prefix, c in UNITS if name.startswith(prefix)), OTHER_COLOUR)
         top.shapes(layer(colour)).insert(box)
@@ -115,7 +124,8 @@ def main():
     step = round(4.0 * units)
     x0 = die[2] + round(6.0 * units)
     y0 = die[3] - step
-    legend = UNITS + [("other", OTHER_COLOUR), ("macro", MACRO_COLOUR), ("tap", TAP_COLOUR)]
+    legend = UNITS + [("clock tree", CLOCK_COLOUR), ("hold buffers", HOLD_COLOUR), ("other", OTHER_COLOUR),
+                      ("macro", MACRO_COLOUR), ("tap", TAP_COLOUR)]
     top.shapes(layer("#ffffff")).insert(kdb.Box(x0, die[1], x0 + round(50.0 * units), die[3]))
     for row, (label, colour) in enumerate(legend):
         y = y0 - row * step
