@@ -161,7 +161,10 @@ ci:
 # The whole block from this checkout to GDS and views, then the
 # sign-off command and the project's own checks. Hours, outside CI.
 # RECORD=1 writes the run's figures to runs/signoff.csv; RELEASE=1
-# applies the sign-off command's release bars.
+# applies the sign-off command's release bars, among them that the
+# figures lie within 2% of the committed runs/signoff.csv. A release is
+# therefore two runs: RECORD=1, then a commit of runs/signoff.csv, then
+# RELEASE=1 on that commit. The script refuses the two together.
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) bash scripts/run_signoff.sh
 

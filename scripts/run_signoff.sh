@@ -10,6 +10,14 @@ if [ "${RECORD:-0}" = 1 ]; then
     record_args=(--record)
 fi
 if [ "${RELEASE:-0}" = 1 ]; then
+    # The release bars compare the run's figures with the committed
+    # record, so the sign-off command refuses --record beside --release.
+    # Refused here before hours of build.
+    if [ "${RECORD:-0}" = 1 ]; then
+        echo "run_signoff: RECORD=1 and RELEASE=1 exclude each other; record first, commit runs/signoff.csv, then release"
+        echo "0 passed, 1 failed: arguments"
+        exit 2
+    fi
     record_args+=(--release)
 fi
 passed=0
