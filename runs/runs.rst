@@ -213,3 +213,23 @@ reports them. Area is the standard-cell area.
      - 0 router violations
      - 13,328
      - r12_port_buffers_and_pin_access.rst
+   * - r13a
+     - 9278e29, empty build folder
+     - GDS; cut off by a machine shutdown during sign-off, database lost
+     - +5.2 (flow extraction, SS)
+     - 0
+     - +1.4 (flow extraction, FF)
+     - 0
+     - 0 router violations
+     - 13,328
+     - r13_make_signoff_950ce21.rst, section 1
+   * - r13
+     - 950ce21, empty build folder (``make signoff``)
+     - GDS, views, own checks, whole sign-off with ``--record``: SIGNOFF PASS
+     - +5.2 (sign-off, SS, extracted)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations; drc check passes (deck on 90 of 450 windows)
+     - 13,328
+     - r13_make_signoff_950ce21.rst
