@@ -13,13 +13,15 @@ Invar-EMB Specification or the Invar-EMB Interface, and the testbench run or
 flow run that covers it.
 
 Testbench runs are named by their ``+test`` plusarg. All 11 runs passed in the
-sign-off run of commit 41c88fd with the lock, design, bench, mutants and
-coverage checks. The bench passed all 15 of its items, coverage reached 100% of
-lines and 99.8% of branches, and 46 of 50 mutants were caught (28 of 30 against
-a bar of 26, and 18 of 20 control mutants against a bar of 14). The four
+release sign-off run r14 at commit 2332393, on the RTL and, from four seeds
+each, on the synthesized and the final netlists. The bench passed all 15 of
+its items, coverage reached 100% of lines and 99.8% of branches, 28 of 30
+mutants were caught against a bar of 85%, and 19 of 20 control mutants against
+a bar of 70%, with one more (106) proved equivalent by the check itself. The
+RTL has not changed since commit 41c88fd, where the same runs first passed. The
 surviving mutants are discussed in section 4. A row below says that a run
-passes at commit 41c88fd only for what that run checks. Flow runs are named by
-their run record.
+passes in run r14 only for what that run checks. Flow runs are named by their
+run record; runs r13 and r14 built the same database.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ their run record.
      - ``workload`` sends 12 batches of 512 IDs with no repeated row, forward
        and backward alternating, with read round trips of up to 128 cycles.
        It gives ``batch_cycles`` of 3,628 against the bound of 4,000 at 4
-       lanes and passes at commit 41c88fd. ``unique`` passes at commit 41c88fd
+       lanes and passes in run r14. ``unique`` passes in run r14
        with bit-exact sums and measures no period. Sign-off's goal check of
        ``batch_cycles`` has not been run.
    * - 2
@@ -58,7 +60,7 @@ their run record.
        four cycles apart.
      - ``repeats`` (each sample names its rows two to four times) and
        ``hot_id`` (one ID 512 times, and one row 256 times in each of two
-       samples) pass at commit 41c88fd with bit-exact pooled beats and
+       samples) pass in run r14 with bit-exact pooled beats and
        scatter-adds. Neither run measures the batch period, which only the
        bench's watchdog bounds.
    * - 3
@@ -68,7 +70,7 @@ their run record.
      - high
      - Gradient writes set the valid map, and the map is cleared after the last
        gradient read, before the buffer passes on.
-     - ``bwd_then_fwd`` passes at commit 41c88fd. A forward batch that names
+     - ``bwd_then_fwd`` passes in run r14. A forward batch that names
        only samples 0 to 15 follows a backward batch that wrote all 32
        samples, and every pooled beat, the unwritten samples included, is
        compared with the model.
@@ -80,7 +82,7 @@ their run record.
      - medium
      - With whole rows released (row 2), adds run in the order in which rows
        complete in staging, and the testbench gives that order to the model.
-     - ``beat_order`` passes at commit 41c88fd. Its scripted batches carry
+     - ``beat_order`` passes in run r14. Its scripted batches carry
        these values with beats 0 and 1 returned in different row orders, and
        every pooled beat is compared bit exact with the model in completion
        order.
@@ -91,7 +93,7 @@ their run record.
      - medium
      - The buffer is given to batches in ID-link order, and the interface
        requires the tensor core to drain and send gradients in that order.
-     - ``batch_order`` passes at commit 41c88fd, with batches sent as
+     - ``batch_order`` passes in run r14, with batches sent as
        F1 B1 F2 B2 and then F3 F4 B3 B4 and the tensor-core model keeping the
        stated order.
    * - 6
@@ -104,7 +106,7 @@ their run record.
        is set or the core reports itself active through a synchronizer. A
        fabric reset keeps the descriptors, and the core finishes the batches
        that it holds.
-     - ``descriptor_lock`` passes at commit 41c88fd. Descriptor writes while a
+     - ``descriptor_lock`` passes in run r14. Descriptor writes while a
        batch reads, and a write in the transfer after the enable is cleared,
        get ERROR and leave the descriptors unchanged. A fabric reset while the
        second batch reads leaves that batch to finish with every read address
@@ -119,7 +121,7 @@ their run record.
      - The fabric domain uses ``ahb_hresetn`` directly, since its release is
        synchronous to ``clk_fabric``, and ``ahb_hreadyout`` is high during
        reset.
-     - ``descriptor_lock`` passes at commit 41c88fd. After a fabric reset with
+     - ``descriptor_lock`` passes in run r14. After a fabric reset with
        the core idle, a descriptor write starts in the first cycle after
        ``ahb_hresetn`` rises and its read in the next. After a fabric reset in
        mid-batch, a status read starts in that cycle and is followed by a
@@ -138,7 +140,7 @@ their run record.
        avail. ``backpressure`` throttles the other links (gaps in 30% of
        cycles on the ID and gradient links, read requests taken in 55% and
        scatter-adds in 45% of cycles, round trips drawn from 1 to 127
-       cycles). All pass at commit 41c88fd.
+       cycles). All pass in run r14.
    * - 9
      - A core reset while the status acknowledge is high. The fabric's next
        request sees the old acknowledge through the synchronizer and reads
@@ -146,7 +148,7 @@ their run record.
      - medium
      - After a reset of either side, that side starts a new request only after
        it has seen the other side's signal low through its synchronizer.
-     - ``core_reset`` passes at commit 41c88fd. In each of its three core
+     - ``core_reset`` passes in run r14. In each of its three core
        resets in mid-traffic, a status read during the reset and one in the
        first fabric cycle after it must return a completed snapshot. As built,
        the core side of the status crossing has no reset, so a core reset
@@ -162,10 +164,11 @@ their run record.
        edge of its macro, so only BF16 data crosses east (256 nets over the
        eastmost macro of a row). No more than half of the M6 tracks over a
        macro are planned for crossings.
-     - Global route of run r10 gave no overflow, with 24% of the routing
-       resources used overall, 37% on M2 and 31% on M6, and detailed routing
-       ended with no violation. The ``routing`` and ``drc`` checks of
-       sign-off pass on that routed block with the ECO's swaps (run r11).
+     - Global route of run r13 gave no overflow, with 27.5% of the routing
+       resources used overall, 46.1% on M2 and 33.5% on M6, and detailed
+       routing ended with no violation and 704.1 mm of wire. The ``routing``
+       and ``drc`` checks of sign-off pass on that routed block (runs r13
+       and r14).
    * - 11
      - The macro views are typical only, so their 50 ps hold applies at FF,
        where a scan flop's clock-to-output is 32 to 42 ps. With 8 ps of
@@ -175,17 +178,18 @@ their run record.
      - The macro clock pins are scheduled about 30 ps ahead of the register
        tree, and the hold buffers that remain are counted in the size
        estimate.
-     - Hold is met at every corner in both modes, worst +1.0 ps at FF, in the
-       whole sign-off of run r11. The estimate pointed at the wrong class.
-       ``make hold-report`` on run r10's tree found only 8 of the 3,249
-       hold buffers on macro inputs (39 of 3,655 after global route), 1,501
-       on scan links and 1,740 on port inputs. The macro clock pins lead the
-       registers by 12.7 ps on average at FF (5.8 to 31.0 ps), not the
-       planned 30 ps, since the flow schedules them on SS arrivals. 1,298 of
-       the scan-link buffers came from the ``clk_fabric`` port's own delay,
-       which the gates' trees shared with nothing else. A root buffer on
-       that clock took the tree stage to 2,417 hold buffers with the same
-       slack (run r12).
+     - Hold is met at every corner in both modes, worst +1.4 ps at FF, in the
+       release sign-off (run r14). The estimate pointed at the wrong class.
+       ``make hold-report`` on run r13's tree found only 2 of the 2,417
+       hold buffers on macro inputs (28 of 2,800 on the routed block), 732
+       on scan links and 1,682 on port inputs. The macro clock pins lead the
+       registers by 14.1 ps on average at FF on the routed block (-0.5 to
+       33.7 ps), not the planned 30 ps, since the flow schedules them on SS
+       arrivals at the tree stage. On run r10, 1,298 of 3,249 tree-stage
+       hold buffers were scan links behind the ``clk_fabric`` gates, whose
+       trees shared only the port with the rest of the clock. A root buffer
+       on that clock took the tree stage to 2,417 with the same slack (run
+       r12).
    * - 12
      - Taking the insertion delay (about 0.40 ns) out of the 0.521 ns left
        inside for a west output leaves 24 ps.
@@ -194,11 +198,13 @@ their run record.
        the registers, so the insertion delay cancels, and the port registers
        are bounded to 5% of the period from that mean.
      - The ``clocks`` check of sign-off passes, with the port budgets taken
-       from the mean arrival of the routed block (run r11). The port
-       registers of ``clk_core`` lie within 17.8 ps of that mean at TT
-       against the bound of 55.6 ps (``make clock-report``, run r10), and the
-       worst west output has +127.0 ps of setup slack at SS (``make
-       path-report``, run r10's database).
+       from the mean arrival of the routed block (run r14). The port
+       registers of ``clk_core`` lie within 31.3 ps of that mean at SS
+       against the bound of 55.6 ps, and the worst west output has +30.2 ps
+       of setup slack at SS (sign-off ``slack`` check, run r14). The margin
+       fell from +127.0 ps (run r11) when the port buffers moved to their
+       pins, since the long wire now stands before the buffer inside the
+       block's budget.
    * - 13
      - About 12,700 flops and 37,300 other cells with the macros come to 54 to
        55% of a 250 x 125 um outline, not 52%.
@@ -238,7 +244,7 @@ were found. They are listed below with their fixes.
        A descriptor write gets ERROR while the enable is set, while
        ``core_active`` is seen high, or while an enable just set has not yet
        been seen as ``core_active``.
-     - ``descriptor_lock`` passes at commit 41c88fd. A descriptor write right
+     - ``descriptor_lock`` passes in run r14. A descriptor write right
        after an enable pulse (set, then cleared in the next transfer) gets
        ERROR, as does one right after the enable is cleared in mid-batch. An
        enable set while the core is in reset keeps the lock until the core
@@ -254,7 +260,7 @@ were found. They are listed below with their fixes.
        enable so that the senders restart at a batch boundary. No read is
        issued for 1,024 cycles, and beats for rows that are not outstanding are
        dropped and counted.
-     - ``core_reset`` passes at commit 41c88fd. It resets the core during the
+     - ``core_reset`` passes in run r14. It resets the core during the
        reads of one batch, the scatter-adds of another and the gradients of a
        third, and once while idle with ``scan_mode`` at 1. In the first cycle
        after ``rst_core_n`` rises and in the first cycle after the reset ends,
@@ -274,8 +280,8 @@ were found. They are listed below with their fixes.
        first enable. The block cannot tell a descriptor that was not
        written, so the rule is the software's.
      - Every run writes random values into all 48 descriptor registers and
-       reads them back before it writes the real ones, and every run passes at
-       commit 41c88fd. No run can check that software keeps the rule.
+       reads them back before it writes the real ones, and every run passes
+       in run r14. No run can check that software keeps the rule.
    * - 17
      - A tensor core strobes twice before a batch's sums are complete. The
        number of strobes that the block holds was not defined, so the block
@@ -285,7 +291,7 @@ were found. They are listed below with their fixes.
      - At most one strobe is held. A strobe that arrives while one is held, or
        while a drain runs, is ignored and counted, and the tensor core must not
        strobe again before it has seen ``east_pool_last``.
-     - ``backpressure`` passes at commit 41c88fd. It strobes six times while a
+     - ``backpressure`` passes in run r14. It strobes six times while a
        strobe is held or a drain runs and four times in the cycle of
        ``east_pool_last``, and checks the ignored-strobe count (10) and the
        latency of every drain that follows.
@@ -318,11 +324,11 @@ why it is still open.
      - Four sort lanes instead of eight saved about 9,100 cells (run r01),
        and the outline was derived from the real netlist (row 13). Since
        ``SORT_LANES`` is at its smallest, the planned size is corrected to
-       the measured one: 91,332 synthesized cells and 97,434 placed cells
+       the measured one: 91,332 synthesized cells and 97,008 placed cells
        besides the macros, by unit in the Invar-EMB Specification, section
        2.1.
      - Synthesis summaries of runs r01 and r02, and ``make unit-count`` on the
-       final database of run r11.
+       final database of run r13, which run r14 rebuilt unchanged.
    * - 19
      - Control counted a batch only when its first ID left the ingress buffer.
        ``west_id_ready`` therefore stayed high for up to three cycles after
@@ -336,7 +342,7 @@ why it is still open.
        rule again.
      - The ready check of every run, which fails when ``west_id_ready`` is
        high in any cycle after four batches are held. It found the fault and
-       passes at commit 41c88fd.
+       passes in run r14.
    * - 20
      - A drain strobe held with no batch in the block counted as busy. It kept
        ``core_active`` high, so the descriptors stayed locked until a forward
@@ -346,7 +352,7 @@ why it is still open.
        or a drain that runs keep the drain busy (commit add8f6e).
      - ``descriptor_lock``, which strobes in the first cycles after a core
        reset and then expects STATUS to show the lock without active. It found
-       the fault and passes at commit 41c88fd.
+       the fault and passes in run r14.
    * - 21
      - The flow's constraints left ``scan_mode`` free. The reset gating of the
        ready and valid outputs then became a path from an input port through
@@ -370,8 +376,10 @@ why it is still open.
      - Placed timing in run r03. After routing, the staging macros' paths
        into the first FP32 adder stage missed by up to 11 ps and a control
        path from the staging done queue to the adder array by 44 ps in the
-       whole sign-off run of run r05. The timing ECO stage is the fix under
-       test (run r07).
+       whole sign-off run of run r05. The flow's later runs close them at
+       placement and the tree: on the released block the class has +28.1 ps
+       at SS (``make path-report``, run r13), and setup passes in the release
+       sign-off (run r14).
 
    * - 23
      - Static drop on the routed layout of run r04, fed at the M9 pins with
@@ -384,7 +392,9 @@ why it is still open.
      - M7 straps every 5.4 um and M5 straps every 2.7 um (commit fb8a30f).
        The drop solved again on the placed database of run r05 with the same
        instance power fell from 5.1% to 1.5% (macros 10.6 mV, cells 9.3 mV).
-     - The ``ir`` check of sign-off on the routed layout of run r06.
+     - The ``ir`` check of sign-off on the routed layout of run r06, and of
+       the release run r14: 1.54% on each rail (10.8 mV), with the macros'
+       power counted twice, so the figure is pessimistic.
    * - 24
      - The GDS drew the SRAM macros from their LEF abstracts. Each abstract
        has M4 signal pins 24 nm wide and 24 nm from a supply pin, which the
@@ -402,8 +412,11 @@ why it is still open.
 The mutant check run alone at commit d4586d5 caught 28 of 30 mutants over all
 modules and 18 of 20 control mutants, against bars of 26 and 14. It left the
 same four survivors as the sign-off run of commit 41c88fd. The check's own
-proofs did not finish on mutants 14, 101 and 106. Mutant 17 changes the clock
-pin of a macro, which the check does not set aside. The project's own proofs
+proofs did not finish on mutants 14, 101 and 106. In runs r13 and r14, on a
+faster machine, the check's own proof of mutant 106 finished and counted it
+as equivalent, so 19 of 20 control mutants were caught and 14, 17 and 101
+survive. Mutant 17 changes the clock pin of a macro, which the check does not
+set aside. The project's own proofs
 (``make prove-mutants``) show that no port can tell mutants 14, 101 and 106
 from the design (sections 4.1 and 4.2). Mutant 17 stays argued, not proved
 (section 4.3). The check names a mutant

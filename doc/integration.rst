@@ -13,13 +13,17 @@ clocks, reset and scan on its north edge. Its ports and registers are
 specified in the Invar-EMB Interface, and its function, floorplan and timing
 budgets in the Invar-EMB Specification.
 
-The released block is the routed database of run r11, whose whole sign-off run
-gave SIGNOFF PASS with 28 checks passed. Every measured figure in these notes
-comes from run r11, either from that sign-off run or from the project's own
-reports and hand-off views written on the same database, and every one of
-those own checks passes. The Vt split of the
-final netlist is given below (``invar_emb_vt.txt`` of the hand-off views, run
-r11).
+The released block (release 1.0) is the routed database that ``make
+signoff`` builds from an empty build folder at commit 2332393. The release
+run r14 did so, and its sign-off with the release bars gave SIGNOFF PASS with
+28 checks passed and nothing open. Run r13, the same ``make signoff`` on
+commit 950ce21, built the same database, and its sign-off with ``--record``
+wrote the figures that the release compares with. Every measured figure in
+these notes comes from run r13 or r14, as named, either from the sign-off
+command or from the project's own reports and hand-off views written on the
+database, and every one of those own checks passes. The Vt split of the
+final netlist is given below (``invar_emb_vt.txt`` of the hand-off views,
+run r13).
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +34,13 @@ r11).
      - Share
      - Area (um2)
    * - LVT
-     - 5,413
-     - 5.6%
-     - 722.1
+     - 5,205
+     - 5.4%
+     - 699.2
    * - RVT
-     - 92,021
-     - 94.4%
-     - 12,644.4
+     - 91,803
+     - 94.6%
+     - 12,628.4
    * - SLVT
      - 0
      - 0.0%
@@ -81,11 +85,11 @@ The block synchronizes all crossings between the two clocks itself.
 
 The block's own clock trees are built and fixed. Their arrival at the register
 clock pins, measured from the clock port on the extracted parasitics of run
-r11, is given below. Minimum, mean, maximum and skew are late arrivals with
-the 5% late derate (clock report of run r11). The mean reference is the
+r13, is given below. Minimum, mean, maximum and skew are late arrivals with
+the 5% late derate (clock report of run r13). The mean reference is the
 sign-off figure that the port budgets use, taken midway between the early and
 late arrival of each register with the macros left out (sign-off ``clocks``
-check, run r11). The port spread is the largest distance of a port register
+check, run r13). The port spread is the largest distance of a port register
 from that reference, against its bound of 5% of the period.
 
 .. list-table::
@@ -104,60 +108,62 @@ from that reference, against its bound of 5% of the period.
    * - ``clk_core``
      - SS
      - 13,587
-     - 318.3
-     - 364.6
-     - 387.4
-     - 69.2
-     - 342.0
-     - 20.1 of 55.6
+     - 309.6
+     - 359.3
+     - 397.3
+     - 87.7
+     - 337.1
+     - 31.3 of 55.6
    * - ``clk_core``
      - TT
      - 13,587
-     - 235.5
-     - 272.1
-     - 290.8
-     - 55.3
-     - 255.3
-     - 16.9 of 55.6
+     - 229.2
+     - 268.6
+     - 304.5
+     - 75.3
+     - 252.0
+     - 29.3 of 55.6
    * - ``clk_core``
      - FF
      - 13,587
-     - 189.6
-     - 221.0
-     - 239.7
-     - 50.1
-     - 207.5
-     - 16.9 of 55.6
+     - 184.3
+     - 218.0
+     - 253.3
+     - 69.0
+     - 204.7
+     - 28.7 of 55.6
    * - ``clk_fabric``
      - SS
      - 1,600
-     - 221.9
-     - 243.6
-     - 291.3
-     - 69.4
-     - 222.7
-     - 43.8 of 125.0
+     - 199.4
+     - 214.1
+     - 229.3
+     - 29.9
+     - 197.9
+     - 13.9 of 125.0
    * - ``clk_fabric``
      - TT
      - 1,600
-     - 149.3
-     - 171.3
-     - 210.8
-     - 61.5
-     - 156.9
-     - 36.1 of 125.0
+     - 145.9
+     - 157.7
+     - 171.8
+     - 25.8
+     - 145.9
+     - 12.8 of 125.0
    * - ``clk_fabric``
      - FF
      - 1,600
-     - 110.9
-     - 133.1
-     - 168.6
-     - 57.7
-     - 122.3
-     - 32.4 of 125.0
+     - 115.0
+     - 126.6
+     - 139.8
+     - 24.8
+     - 117.3
+     - 11.9 of 125.0
 
-The worst clock-pin slew at TT is 40.9 ps against the limit of 60 ps, at
-``u_ahb_slave.u_active_sync.stage2_reg/CLK``. The macro clock pins are
+The worst clock-pin slew at TT is 30.6 ps against the limit of 60 ps, at
+``u_status_xfer.fabric_status[57]_reg/CLK`` (sign-off ``clocks`` check, run
+r13). The clock report, which also counts the macros' clock pins, finds
+49.0 ps at SS at a register file's read clock. The macro clock pins are
 scheduled ahead of the register tree to help hold at the macro inputs (the
 Invar-EMB Specification, section 9.4), and they are not part of the mean
 reference.
@@ -171,7 +177,7 @@ each clock to the block's pin earlier than to the neighbour's registers by the
 block's mean reference of section 2.2, so that the block's registers and the
 neighbour's registers are clocked together. A chip tree that balances the
 block's clock pin as if it were one register clocks the block late by the
-whole reference (342.0 ps on ``clk_core`` at SS). That delay comes off the
+whole reference (337.1 ps on ``clk_core`` at SS). That delay comes off the
 setup budget of every output and off the hold margin of every input. The
 hold checks of the block assume a minimum external delay of 0 ps from the same
 reference, so a neighbour's output must not change before the clock edge
@@ -181,7 +187,7 @@ The Liberty views of section 9 count from the clock pin and contain the
 insertion delay of each port register, so a chip timing run with them needs no
 latency of its own for the block. They also carry the insertion delay as
 minimum and maximum clock tree paths, listed below for the rising edge (views
-of run r11). These are timed without the driving cell and the derates of
+of run r13). These are timed without the driving cell and the derates of
 sign-off, and they are not the mean reference. A chip clock tree built on them
 must still be aligned to the mean reference of section 2.2.
 
@@ -194,13 +200,13 @@ must still be aligned to the mean reference of section 2.2.
      - TT, min / max (ps)
      - FF, min / max (ps)
    * - ``clk_core``
-     - 249.2 / 320.9
-     - 193.1 / 250.3
-     - 160.1 / 211.4
+     - 244.7 / 334.0
+     - 188.9 / 265.1
+     - 156.2 / 225.6
    * - ``clk_fabric``
-     - 116.2 / 197.2
-     - 87.9 / 155.0
-     - 71.7 / 131.4
+     - 156.4 / 196.3
+     - 118.2 / 150.0
+     - 95.0 / 123.9
 
 3 Resets
 ========
@@ -342,7 +348,7 @@ the Invar-EMB Interface, section 2.
   interrupted gradient stream.
 
 The workload run of the testbench measured the drain latency at 6 cycles in
-every batch, against the bound of 7 (sign-off ``goals`` check, run r11).
+every batch, against the bound of 7 (sign-off ``goals`` check, run r14).
 
 6 Memory network and ID source
 ==============================
@@ -403,15 +409,15 @@ The scan ports and their levels in each mode are listed below.
 
 The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,895
 flops each, 15,160 scan flops in all. The scan shift simulation of the final
-netlist shifted a pattern through every chain to ``scan_out`` (run r11). The
+netlist shifted a pattern through every chain to ``scan_out`` (run r13). The
 netlist holds one lockup latch (``scan_lockup_7``), where a chain passes from
 ``clk_core`` flops to ``clk_fabric`` flops (sign-off ``structure`` check, run
-r11). The core reset synchronizer and the synchronizer stages of the
+r13). The core reset synchronizer and the synchronizer stages of the
 clock-domain crossings are not on the chains.
 
 In ``shift`` the external delay of ``scan_in`` and ``scan_out`` is 2.5 ns
 against the 10 ns period. Shift mode has 4.44 ns of setup slack at SS and
-1.0 ps of hold slack at FF (sign-off ``slack`` check, run r11).
+1.4 ps of hold slack at FF (sign-off ``slack`` check, run r14).
 
 8 Physical
 ==========
@@ -422,8 +428,8 @@ against the 10 ns period. Shift mode has 4.44 ns of setup slack at SS and
 The block is a 2:1 rectangle with its long axis from west to east. The die is
 291.60 x 145.80 um and the core 287.28 x 143.64 um, fixed at RTL freeze for
 52% starting utilization (51.8% at the floorplan). The routed block fills
-54.4% of the core with 13,366.5 um2 of cells and 8,870.6 um2 of macros
-(sign-off, run r11). Signal wires are on M2 to M7, and no signal net is routed
+53.8% of the core with 13,327.6 um2 of cells and 8,870.6 um2 of macros
+(hand-off views, run r13). Signal wires are on M2 to M7, and no signal net is routed
 above M7. M8 and M9 carry the supply mesh, and M9 carries the block's supply
 pins.
 
@@ -431,7 +437,7 @@ pins.
 --------
 
 The signal pins are grouped by interface as listed below, from the abstract
-of run r11. West and east spans are measured from the south edge and north
+of run r13, unchanged since the floorplan of the frozen RTL. West and east spans are measured from the south edge and north
 spans from the west edge, at the pin centres.
 
 .. list-table::
@@ -561,12 +567,12 @@ have a gate after their register (section 9.2).
 
 The port timing of the Liberty views is given below for each group, as the
 worst figure of the group in ps at SS, TT and FF (``make check-views``, run
-r11). Setup and hold are the largest requirements at the pin, relative to the
+r13). Setup and hold are the largest requirements at the pin, relative to the
 clock edge at the block's clock pin, so they contain the insertion delay. A
 negative setup lets data arrive after that edge. Clock-to-output is the latest
 arrival at the pin, at the load of the block's own port net with no external
 load. The model and the block's own timing of the same database agreed within
-0.0004 ps in every group shown.
+0.0003 ps in every group shown.
 
 .. list-table::
    :header-rows: 1
@@ -581,63 +587,63 @@ load. The model and the block's own timing of the same database agreed within
    * - ``west_id``
      - 66
      - 1
-     - 81.5 / 17.1 / -15.0
-     - 223.3 / 183.0 / 156.0
-     - 652.9 / 465.6 / 358.8
+     - 82.4 / 29.6 / 4.7
+     - 212.6 / 174.0 / 149.4
+     - 629.1 / 448.3 / 346.0
    * - ``west_rreq``
      - 1
      - 39
-     - 27.4 / 0.1 / -14.2
-     - 200.9 / 162.0 / 137.9
-     - 609.2 / 439.4 / 354.3
+     - 87.8 / 39.1 / 17.7
+     - 158.2 / 130.2 / 115.5
+     - 612.6 / 455.2 / 363.6
    * - ``west_rrsp``
      - 264
      - 0
-     - -122.0 / -115.2 / -106.6
-     - 231.7 / 179.3 / 153.7
+     - -119.7 / -111.1 / -103.3
+     - 212.8 / 174.9 / 151.8
      -
    * - ``west_sadd``
      - 1
      - 547
-     - 96.8 / 66.8 / 59.7
-     - 181.7 / 146.8 / 123.6
-     - 656.8 / 495.3 / 406.9
+     - 104.2 / 68.0 / 57.1
+     - 176.1 / 143.1 / 120.7
+     - 747.4 / 538.4 / 423.8
    * - ``east_pool``
      - 0
      - 259
      -
      -
-     - 716.6 / 530.3 / 423.1
+     - 813.1 / 582.4 / 449.6
    * - ``east_drain``
      - 1
      - 0
-     - -107.7 / -78.0 / -64.5
-     - 148.5 / 107.5 / 90.6
+     - 5.0 / -18.8 / -29.8
+     - 42.9 / 49.3 / 52.1
      -
    * - ``east_grad``
      - 258
      - 1
-     - -98.9 / -85.3 / -70.6
-     - 211.2 / 168.2 / 148.0
-     - 761.1 / 571.0 / 460.0
+     - 13.9 / -11.8 / -24.2
+     - 193.2 / 164.0 / 145.7
+     - 822.0 / 597.9 / 469.6
    * - ``ahb``
      - 53
      - 34
-     - 259.5 / 178.6 / 131.7
-     - 94.2 / 77.9 / 70.3
-     - 308.2 / 226.1 / 179.6
+     - 217.6 / 146.1 / 107.2
+     - 132.3 / 97.7 / 82.0
+     - 351.7 / 254.0 / 199.0
    * - ``rst_core_n``
      - 1
      - 0
-     - -215.1 / -169.5 / -144.1
+     - -177.7 / -149.5 / -130.9
      -
      -
    * - ``scan``
      - 10
      - 8
-     - 11.4 / 8.6 / 2.8
+     - -18.4 / -26.9 / -27.6
      - see below
-     - 612.2 / 447.3 / 356.7
+     - 622.4 / 452.6 / 355.8
 
 In this check ``east_pool`` holds ``east_pool_avail`` and ``east_drain`` holds
 ``east_drain_strobe``. The scan group counts ``scan_en`` and ``scan_mode``
@@ -651,7 +657,7 @@ on it.
 
 The block has one supply, VDD, and one ground, VSS, each a single pin of
 vertical M9 stripes across the full height of the die (1.07 to 144.73 um). The
-stripes are listed below from the abstract of run r11.
+stripes are listed below from the abstract of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +733,7 @@ around each macro.
 
 The static IR drop of the block, with ideal supplies at its M9 pins and the
 macros at the figures of the Invar-EMB Specification, section 10.5, is given
-below (sign-off ``ir`` check, run r11). The limit of 2% is per rail and covers
+below (sign-off ``ir`` check, run r14). The limit of 2% is per rail and covers
 the drop of all levels together, because the drop in the chip's grid above the
 block's pins adds to the block's own.
 
@@ -754,14 +760,18 @@ block's pins adds to the block's own.
 In the report 10.8 mV is 1.54% of the rail, which puts the rail at 0.70 V and
 the limit at 14.0 mV. The chip's grid must therefore hold its own static drop
 to the VDD and VSS pins of each Invar-EMB to 0.46% of the supply. The block's
-drop rests on macro power taken from the specification, so it is an estimate.
+drop rests on macro power that is counted twice (section 8.5): the check
+draws each macro's power from its Liberty view and adds the specification's
+figure on top (a register file carries 5.0 mW from Liberty and 8.5 mW in the
+drop). The block's drop is therefore a pessimistic estimate, and the share
+left to the chip is at least 0.46%.
 
 8.5 Power
 ---------
 
 The power of the block on the testbench's workload run, in ``func`` at TT with
 both clocks at their ``func`` periods, is given below (sign-off ``power``
-check, run r11). Activity is annotated on all 348,833 pins. It comes from a
+check, run r14). Activity is annotated on all 348,002 pins. It comes from a
 simulation without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -770,24 +780,24 @@ simulation without cell delays, so glitch power is left out.
 
    * - Group
      - Power (mW)
-   * - Clock tree
-     - 13.5
-   * - Registers
-     - 16.6
-   * - Combinational cells
-     - 8.5
-   * - Macros
-     - 114.4
-   * - Total
+   * - Cells and macros, from their Liberty views: internal 84.6, switching
+       12.4, leakage 2.1
+     - 99.1
+   * - of which the 16 macros
+     - 60.4
+   * - Macro power of the Invar-EMB Specification, section 10.5, added on top
+       by the check
+     - 54.0
+   * - Total reported
      - 153.1
 
-The macro power is what the macros' typical-only Liberty views and the macro
-figures of the Invar-EMB Specification, section 10.5, give, so the macro row
-and the total are estimates. The same report splits the total into 84.6 mW of
-internal, 12.5 mW of switching and 2.1 mW of leakage power. These add to
-99.1 mW, and the 54.0 mW left over equals the specification's figures for the
-16 macros, so the macros may be counted both from their Liberty views and from
-those figures. The workload lasted 53.6 us and used 8.2 uJ.
+The check adds the specification's macro figures to what the macros'
+Liberty views already give, so the macros are counted twice and the 153.1 mW
+reported is high by up to 54.0 mW. Without the added figures the block draws
+99.1 mW, of which the macros 60.4 mW from their typical-only views. Which of
+the two macro figures is nearer the silicon is not known, so both the macro
+power and the total are estimates, between 99.1 and 153.1 mW. The workload
+lasted 53.6 us.
 
 9 Hand-off views
 ================
@@ -829,10 +839,10 @@ session of their own.
 ``make check-views`` compares the abstract with the block's ports and outline,
 and each port group's setup, hold and clock-to-output in the Liberty views with
 the block's own timing of the same database at every corner, and passes on
-run r11 with the views and block within 0.0004 ps of each other. ``make test-check-views`` feeds the check three damaged views (a slow
+run r13 with the views and block within 0.0003 ps of each other. ``make test-check-views`` feeds the check three damaged views (a slow
 model with the ``east_grad`` setup raised by 20 ps, the fast model given as
 the slow one, and an abstract without ``east_drain_strobe``), and the check
-refused all three on run r11.
+refused all three on run r13.
 
 9.2 Limits of the views
 -----------------------
@@ -868,3 +878,11 @@ means.
   (``/opt/signoff/sdc.tcl``), which sets the port budgets at the mean clock
   arrival of the routed block, so they can be read only where that file is
   installed.
+* The hold margin inside the block is small: +1.4 ps at FF (sign-off
+  ``slack`` check, run r14), at a register file's write data whose macro
+  hold comes from a typical-only view. Timing the block flat in the chip,
+  with its netlist and SPEF, can read hold inside a block a few ps worse
+  than the block alone, since the chip's clock tree and the block's share
+  other parts of the clock path. The chip's flat hold run should include
+  the block's internal paths, and a miss there is fixed with hold buffers
+  inside the block by an ECO of the block.

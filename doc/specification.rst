@@ -165,11 +165,13 @@ Both counts are far above the first estimate of about 50,000 placed instances,
 which left out the scatter-add queue, the port registers and the width of the
 16 pipelined FP32 lanes (Invar-EMB Design Review, section 3). Since 4 is the
 smallest legal value, the planned size is the measured one: 91,332 cells and
-15,170 flops in the synthesized netlist of the frozen RTL, and 97,434 placed
+15,170 flops in the synthesized netlist of the frozen RTL, and 97,008 placed
 cells besides the 16 macros in the routed block (``make unit-count`` on the
-final database of run r11, which has the placement of run r10). The table
-below gives them by unit, with the cells that the flow adds counted apart.
-Macros are counted in their unit, and fill and tap cells are left out.
+final database of run r13, which the release run r14 rebuilt unchanged). The
+table below gives them by unit, with the cells that the flow adds counted
+apart. Macros are counted in their unit, and fill and tap cells are left out.
+The total area is 13,327.6 um2 of cells and 8,870.6 um2 of macros; the rows
+are rounded and add up to 0.2 um2 less.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +185,7 @@ Macros are counted in their unit, and fill and tap cells are left out.
      - 9,554.6
    * - Back end outside its units (``u_back``): port registers and queues
      - 11,090
-     - 1,360.2
+     - 1,360.1
    * - AHB slave
      - 4,693
      - 837.5
@@ -195,7 +197,7 @@ Macros are counted in their unit, and fill and tap cells are left out.
      - 3,670.0
    * - Merger, 4 macros included
      - 2,716
-     - 3,166.3
+     - 3,166.2
    * - Sorter
      - 2,550
      - 374.2
@@ -204,7 +206,7 @@ Macros are counted in their unit, and fill and tap cells are left out.
      - 286.2
    * - ID ingress
      - 1,630
-     - 219.9
+     - 219.8
    * - Status crossing and control
      - 910
      - 148.1
@@ -215,26 +217,26 @@ Macros are counted in their unit, and fill and tap cells are left out.
      - 176
      - 25.8
    * - Top level (scan output inverters, lockup latch and glue)
-     - 1,055
-     - 61.7
+     - 1,028
+     - 62.6
    * - Placement repair buffers
-     - 5,126
-     - 474.8
-   * - Hold buffers (tree stage 3,249, global route 406)
-     - 3,655
-     - 266.4
-   * - Clock tree buffers, gate taps and dummy loads
-     - 2,672
-     - 440.2
-   * - Port buffers
-     - 1,340
-     - 99.2
-   * - Other repair buffers
-     - 291
-     - 62.8
+     - 4,955
+     - 456.8
+   * - Other repair buffers (``wire`` and ``rebuffer`` cells)
+     - 774
+     - 91.1
+   * - Port buffers, one at each signal pin
+     - 1,503
+     - 110.4
+   * - Hold buffers (tree stage 2,417, global route 383)
+     - 2,800
+     - 204.1
+   * - Clock tree buffers, gate taps, root buffers and dummy loads
+     - 2,653
+     - 441.2
    * - Total
-     - 97,450
-     - 22,237.2
+     - 97,024
+     - 22,198.2
 
 3 Pipeline
 ==========
@@ -589,6 +591,85 @@ clock ports in phase, so the clock names are the same in both modes.
 Clock gates are ICG cells behind ``emb_clock_gate``, enabled by the valid
 signals of register banks, with the test enable on ``scan_en``.
 
+The trees as built (run r13, rebuilt unchanged by the release run r14) are
+as follows. The tree builder builds one tree for the ungated registers of
+each clock. ``clk_fabric``, the clock with gates, has a root buffer (BUFx12)
+between its port and its tree, whose net is the gates' earliest tap.
+The 16 macros and the 48 clock gates of ``clk_fabric`` are then taken off
+their clock nets, each given a buffer of its own beside it (BUFx12 for a
+macro, BUFx4 for a gate, with the gate itself sized to x4), and hung on
+the tap of the finished tree whose arrival comes nearest its target. A
+gate's target is the register mean, so that the registers behind it are
+level with the ungated ones. A macro's target is 30 ps ahead of the
+register mean, which buys hold at its inputs from the slack of its read
+paths (section 9.4). The targets are set on SS arrivals at the tree stage,
+where the gated registers came out -4.8 to +17.0 ps from the mean and the
+macros 10.8 to 49.5 ps ahead of it (``6_cts_schedule.txt``).
+
+On the routed block the clock report gives the figures below: late
+arrivals at the register clock pins, from the clock port, with the 5%
+derate, on extracted parasitics. The port spread is the largest distance
+of a port register from the mean, against its bound of 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 12 12 17 17
+
+   * - Clock
+     - Corner
+     - Insertion, min to max (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port spread (ps)
+     - Macro lead (ps)
+   * - ``clk_core``
+     - SS
+     - 309.6 to 397.3
+     - 359.3
+     - 87.7
+     - 34.3 of 55.6
+     - 21.3 (0.6 to 49.8)
+   * - ``clk_core``
+     - TT
+     - 229.2 to 304.5
+     - 268.6
+     - 75.3
+     - 32.3 of 55.6
+     - not reported
+   * - ``clk_core``
+     - FF
+     - 184.3 to 253.3
+     - 218.0
+     - 69.0
+     - 31.6 of 55.6
+     - 14.1 (-0.5 to 33.7)
+   * - ``clk_fabric``
+     - SS
+     - 199.4 to 229.3
+     - 214.1
+     - 29.9
+     - 15.2 of 125
+     -
+   * - ``clk_fabric``
+     - TT
+     - 145.9 to 171.8
+     - 157.7
+     - 25.8
+     - 14.0 of 125
+     -
+   * - ``clk_fabric``
+     - FF
+     - 115.0 to 139.8
+     - 126.6
+     - 24.8
+     - 13.2 of 125
+     -
+
+The macro lead is the lead of the macro clock pins over the register mean
+(``make hold-report``, SS and FF only). It falls short of the planned 30 ps
+after routing, and hold is met without it. The worst clock-pin slew is
+49.0 ps at SS, at a register file's read clock.
+
 8.2 Resets
 ----------
 
@@ -839,10 +920,12 @@ buffer. The instance estimate reserves one hold buffer for each timed macro
 input, 1,550 in all, as an upper bound. The 30 ps cost the macro write paths
 of setup slack, which section 9.2 shows they have.
 
-As built, hold is met at every corner in both modes, worst +1.0 ps at FF
-(sign-off, run r11). The hold buffers sit elsewhere than planned. ``make
+As built, hold is met at every corner in both modes, worst +1.4 ps at FF
+(sign-off, run r14). The hold buffers sit elsewhere than planned. ``make
 hold-report`` classifies each one by the endpoint of the worst hold path
-through it, as in the table below (run r10's databases, which run r11 shares).
+through it, as in the table below (run r13's tree stage and final database,
+which the release run r14 rebuilt unchanged; each buffer counts once, in
+the class of its worst path).
 
 .. list-table::
    :header-rows: 1
@@ -852,27 +935,32 @@ through it, as in the table below (run r10's databases, which run r11 shares).
      - After the tree
      - Final
    * - Macro data inputs
-     - 8
-     - 39
+     - 2
+     - 28
    * - Scan links (SI pins)
-     - 1,501
-     - 1,630
+     - 732
+     - 875
    * - Port inputs
-     - 1,740
-     - 1,986
-   * - Total
-     - 3,249
-     - 3,655
+     - 1,682
+     - 1,896
+   * - Between registers
+     - 1
+     - 1
+   * - Total buffers
+     - 2,417
+     - 2,800
 
-The macro clock pins lead the register tree by 12.7 ps on average at FF (5.8 to
-31.0 ps), not by 30 ps, since the tree stage schedules them on SS arrivals.
-Only 8 macro inputs needed a buffer at that lead. Of the scan-link buffers,
-1,298 were on ``clk_fabric``, whose gated trees shared only the port with the
-rest of the clock, so that no pessimism on the port's own delay was taken back
-(10.6 ps at FF). A root buffer between that port and its trees (run r12) left
-2,417 hold buffers after the tree, with the same slack. Most port-input
-buffers come from the port budgets, whose reference register shares five clock
-levels with the port registers and still takes back no pessimism.
+The macro clock pins lead the register mean by 14.9 ps on average at FF after
+the tree (6.5 to 32.2 ps) and by 14.1 ps on the routed block (-0.5 to
+33.7 ps), not by 30 ps, since the tree stage schedules them on SS arrivals
+and on estimated wires. Only 2 macro inputs needed a buffer after the tree.
+Before the root buffer on ``clk_fabric`` (run r12), the gated trees of that
+clock shared only the port with the rest of the clock, so that no pessimism
+on the port's own delay was taken back (10.6 ps at FF), and 1,298 scan links
+there needed a buffer: the tree stage of run r10 inserted 3,249 hold buffers.
+Most port-input buffers come from the port budgets, whose reference register
+shares five clock levels with the port registers and still takes back no
+pessimism.
 
 9.5 Timing exceptions
 ---------------------
@@ -886,8 +974,9 @@ mode's own file: between the whole clocks in ``func``, and in ``shift`` only
 into the receivers of the functional crossings (commit e812d14).
 
 The endpoint counts below were made by ``make exception-report`` with the
-constraints of commit e812d14 on the routed database of run r11 (``8_final``,
-flow of commit d4586d5), at the slow corner. A path exception counts an endpoint
+constraints of the release on the routed database of run r13 (``8_final``,
+commit 950ce21, which the release run r14 rebuilt unchanged), at the slow
+corner. The constraints have not changed since commit e812d14. A path exception counts an endpoint
 when a timed path to it matches the exception on the side that the exception
 changes (setup, hold or both), with the other path exceptions left out. A case
 value counts an endpoint when its worst path with the value lifted is no longer
@@ -985,7 +1074,7 @@ exceptions of ``shift`` are listed below.
    * - Case value 1
      - ``scan_en``
      - \
-     - 16,757
+     - 16,752
      - Every scan flop takes its scan input and every clock gate is open. The
        value holds all 15,160 scan enable pins at 1. With the Liberty of
        sign-off the count is 15,208, the scan enable pins of the flops and
@@ -1035,10 +1124,10 @@ exceptions of ``shift`` are listed below.
      - 66
      - As above.
 
-``shift`` has 31,211 timed setup endpoints and 28,331 timed hold endpoints in
+``shift`` has 31,216 timed setup endpoints and 28,336 timed hold endpoints in
 this count. The path exceptions cover 278 endpoints in ``func`` and 6,213 in
 ``shift``. Sign-off counts 65,401 timed endpoints and 6,611 under an exception
-for the two modes together (run r11). Run r10, with the constraints before
+for the two modes together (runs r11, r13 and r14). Run r10, with the constraints before
 commit e812d14, reported 9,479. It counts each path exception on both sides, and its
 Liberty has no condition on the clock arc of the ICG cells. Counted in the same
 way with the same Liberty, the report gave exactly those totals. With the
@@ -1198,6 +1287,30 @@ way) then travels between the macros and the east edge. Macros sit flush with
 the core edge or leave channels of at least 14 um for tapped rows, with halos
 for the hold buffers at their inputs.
 
+The final placement of the routed block (run r13, rebuilt unchanged by the
+release run r14) is drawn below by unit, without fill and decap cells
+(``make placement-image``). The adder array takes the centre and the
+east half around the two rows of partial-sum macros, and the back end's
+port registers line the west and east edges with their port buffers. The
+sorter, merger and dedup lie in the north-west between the sort buffers and
+the dedup map, translation and the staging logic west of them above the
+staging pair, and the ID ingress in the north-west corner. The AHB slave sits
+along the north edge east of the centre, beside the north pins, rather than
+in the north-east corner, which stays nearly empty. Most hold buffers stand
+beside the port registers at the west and east edges (section 9.4).
+
+.. figure:: ../runs/placement.png
+   :width: 100%
+
+   Final placement of ``invar_emb`` by unit (run r13), with the clock tree and
+   the hold buffers in their own colours and the macros in dark grey.
+
+The sizes that the placement gives, from the units' counts of section 2.1:
+the adder array with its 8 register files takes 9,554.6 um2, 43% of the
+22,198.2 um2 of cells and macros; the staging and merger with their macros
+6,836.2 um2 (31%); the flow's buffers (repair, port, hold and clock) 1,303.6
+um2 (6%). Cells and macros fill 53.8% of the 41,265 um2 core.
+
 10.3 Pins
 ---------
 
@@ -1265,9 +1378,53 @@ A slice sits at the west edge of its macro, so the eastmost macro of each row
 is crossed by the BF16 data of all four slices of the row. The margin is small.
 The few address and enable nets that the east units send to the slices must
 therefore pass in the channel between the rows rather than over the macros.
-The global route of the first full placement is the check of this budget. It
-gave no overflow, with 21% of the routing resources used overall, 34% on M2
-and 32% on M6 (run r03). Detailed routing has not been run.
+The global route of the first full placement was the first check of this
+budget: no overflow, with 21% of the routing resources used overall, 34% on
+M2 and 32% on M6 (run r03).
+
+The block as built routes as follows (run r13, rebuilt unchanged by the
+release run r14). Global route holds back half of M2 and M3 for pin access
+and a quarter of M4 to M7. It ends with no overflow on any layer, and uses
+the resources below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Global-route usage
+     - Routed wire (mm)
+     - Share of the wire
+   * - M2
+     - 46.1%
+     - 134.6
+     - 19.1%
+   * - M3
+     - 41.3%
+     - 187.3
+     - 26.6%
+   * - M4
+     - 31.8%
+     - 170.8
+     - 24.3%
+   * - M5
+     - 13.1%
+     - 65.2
+     - 9.3%
+   * - M6
+     - 33.5%
+     - 141.0
+     - 20.0%
+   * - M7
+     - 1.3%
+     - 5.2
+     - 0.7%
+
+Detailed routing ends with no violation after seven passes, with 704.1 mm of
+wire and 998,406 vias and no signal above M7 (sign-off ``routing`` check).
+The M6 budget over the partial-sum rows held: M6 is a third used overall,
+and the router's markers after its second pass lie at the cells' pins on
+M2 and M3, not over the macros (run r13, section 3).
 
 10.5 Power
 ----------
@@ -1278,6 +1435,18 @@ the block's supply pins. Static IR drop is at most 2% per rail, with the macros
 at 3 mW per ``fakeram_256x64``, 2 mW per ``fakeram7_256x32``, 5 mW per
 ``fakeram7_64x256`` and 3.5 mW per ``fakeregfile_128x64`` (54 mW for the 16),
 fed at the block's M9 supply pins.
+
+As built (``flow/pdn.tcl``), M5 straps of 0.120 um run north to south every
+2.7 um over the rows and the macros and join the macros' M4 supply pins, M6
+straps run west to east every 10.8 um, M7 straps every 5.4 um join M6 to the
+M8 mesh (10.8 um pitch), and the M9 mesh every 21.6 um carries the supply
+pins: 13 VDD and 14 VSS stripes of 1.6 um across the full height of the die.
+The Invar-EMB Integration Notes, section 8.4, list each layer's width,
+spacing and offset. The static drop on the routed block is 1.54% on each
+rail (10.8 mV), worst at the register files of adder slices 6 and 2
+(sign-off ``ir`` check, run r14). That drop draws each macro's Liberty power
+and the figures above on top of it, so it counts the macros twice and is
+pessimistic.
 
 11 Throughput and latency
 =========================
@@ -1370,7 +1539,8 @@ was 128 cycles.
 The testbench's workload run prints the figures below, which sign-off reads.
 The run sends 12 batches of 512 IDs with no repeated row, forward and backward
 alternating, and ``batch_cycles`` is the mean over the last 10 of them. The
-values were measured in the sign-off run of commit 41c88fd.
+values below are those of the release run r14 (commit 2332393), the same as
+in every sign-off run since commit 41c88fd froze the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1379,7 +1549,7 @@ values were measured in the sign-off run of commit 41c88fd.
    * - FIGURE line
      - Meaning
      - Bound
-     - Measured, workload run, commit 41c88fd
+     - Measured, workload run, r14
    * - ``batch_cycles``
      - Mean core cycles per batch of 512 IDs over at least 8 batches in steady
        state, forward and backward alternating
@@ -1403,8 +1573,9 @@ The bench prints ``sort_lanes`` from a bench parameter that equals the design's
 default of ``SORT_LANES``, since no run overrides the design's parameters. The
 figure therefore names the value built and is not measured from the design.
 Every run of the bench checks the drain latency of each of its drains against
-6 cycles, and all passed at commit 41c88fd. Sign-off's goal checks of these
-figures have not been run.
+6 cycles, and all passed in run r14. Sign-off's ``goals`` check of run r14
+passes on them: ``batch_budget_ratio`` 0.907 against at most 1, the drain
+latency 6 against at most 7, and its spread 0 against 0.
 
 The throughput bound assumes that the tensor core strobes and sends gradients
 as soon as the engine is ready for them.
@@ -1412,17 +1583,15 @@ as soon as the engine is ready for them.
 12 Known weaknesses
 ===================
 
-The points below were found by reasoning on this specification and are not yet
+The points below were found by reasoning on this specification and are not
 settled by a run.
 
 * At the 4 lanes built, a memory network whose round trip is longer than 186
   cycles on average lowers the throughput (section 11.2). At 8 lanes the limit
   would be 153 cycles.
-* The M6 margin over the eastmost partial-sum macros is 6 tracks, and it holds
-  only if the slices' address and enable nets avoid the macros. The global
-  route of run r03 had no overflow, but detailed routing has not been run.
 * The timing figures that involve a macro rest on typical-only views, and the
-  hold plan of section 9.4 rests on their 50 ps hold.
+  hold plan of section 9.4 rests on their 50 ps hold. The worst hold of the
+  block (+1.4 ps at FF, run r14) is at a register file's write data.
 * The period assumes a memory network that accepts scatter-add writes in most
   cycles. Back-pressure on ``west_sadd`` stretches a backward batch.
 * A core reset can stop a backward batch between the four writes of a row, so
@@ -1433,7 +1602,20 @@ settled by a run.
 
 The points below were found by runs and are open.
 
+* The margins at sign-off are small: setup +5.2 ps at SS in the rounding of
+  the accumulate loop, and hold +1.4 ps at FF (run r14). Timing of the block
+  flat inside the chip can read hold a few ps worse than the block alone.
 * The path from the staging macros in the south-west to the adder slices in
-  the centre has no register on the way. After placement and a timing repair
-  it has 14.7 ps of slack at SS (run r03), and the clock tree and routing have
-  not been run.
+  the centre has no register on the way. It has +28.1 ps of setup slack at SS
+  on the routed block (``make path-report``, run r13).
+* The macro clock pins lead the register mean by 14.1 ps on average at FF
+  (-0.5 to 33.7 ps), not by the planned 30 ps (section 8.1).
+* The power and IR drop figures count the macros twice, once from their
+  Liberty views and once from the figures of section 10.5, so both are
+  pessimistic estimates (run r13, section 4.1).
+* The detailed route of the block needs about 36 GB of memory at eight
+  threads (run r13, section 3).
+
+The M6 margin over the eastmost partial-sum macros, listed here before
+detailed routing had run, is settled: the block routes with no violation
+(section 10.4).

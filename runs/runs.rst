@@ -233,3 +233,13 @@ reports them. Area is the standard-cell area.
      - 0 router violations; drc check passes (deck on 90 of 450 windows)
      - 13,328
      - r13_make_signoff_950ce21.rst
+   * - r14
+     - 2332393, empty build folder (``make signoff RELEASE=1``)
+     - release 1.0: GDS, views, own checks, whole sign-off with ``--release``: SIGNOFF PASS
+     - +5.2 (sign-off, SS, extracted)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations; drc check passes (deck on 90 of 450 windows)
+     - 13,328
+     - r14_release_1_0.rst

@@ -12,23 +12,18 @@ edge. The core runs at 900 MHz on `clk_core`, and a 32-bit AHB-Lite slave on
 
 ![Routed layout of invar_emb, M3 to M7 over the macro outlines](runs/layout.png)
 
-`signoff run signoff/invar_emb.toml` gives **SIGNOFF PASS** on the routed
-block of run r11, with the pending list empty: 28 checks passed, among them
-setup (+11.2 ps at SS), hold (+1.0 ps at FF), slew, IR drop, DRC, LVS,
-routing, equivalence, clocks, crossings, exceptions and the gate-level bench.
-That database is run r10's routed block after the ECO of commit dacafa8,
-which took seven port buffers over the slew limit to LVT, and sign-off read
-the constraints of commit e812d14. The project's own checks pass on it too
-(run r11, section 3).
+## Release 1.0
 
-The block is signed off only for that database. The committed flow has moved
-on since (commit 930f4dd: port buffers at their pins, more room for pin access
-in global route, a root buffer on `clk_fabric`), and `make signoff` has not
-yet given SIGNOFF PASS on what it builds from a clean checkout. Run r12 took
-the new flow from placement to GDS on run r10's grid: no slew violation
-before the ECO, 0 router violations, and `--only electrical,slack` passes
-with setup +5.2 ps and hold +1.4 ps (run r12). Its whole sign-off has not
-run.
+Release 1.0 is commit 2332393. On a clean clone of it with an empty build
+folder, `make signoff THREADS=8 RELEASE=1` (run r14) rebuilt the block from
+synthesis to GDS and its hand-off views, `signoff run signoff/invar_emb.toml
+--release` gave **SIGNOFF PASS** with nothing open, and every one of the
+project's own checks passed. The figures below come from that run and from
+run r13, the same `make signoff` on commit 950ce21, whose sign-off with
+`--record` wrote the runs/signoff.csv that the release compares its figures
+with. The two runs built the same database: their final netlist and layout
+are the same byte for byte, and every sign-off item but the record's is the
+same (run r14, section 3).
 
 ## RTL freeze
 
@@ -41,31 +36,41 @@ measurement is in the Invar-EMB Specification, section 10.1.
 ## Targets and measured results
 
 Each figure below names the run that made it and the commit it was made on.
-Run r11 is the whole sign-off of run r10's routed block after the ECO of
-commit dacafa8, with the constraints of commit e812d14; its database was
-built by the flow of commit d4586d5.
+Runs r13 (commit 950ce21) and r14 (commit 2332393) are `make signoff` from an
+empty build folder on the same flow; r14 is the release run. Their records
+are in runs/.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, every mode, extracted, 5% OCV | slack at least 0 | met: +11.2 ps (staging macro read into adder slice 1) | whole sign-off, r11 | e812d14 |
-| Hold at FF and SS, every mode | slack at least 0 | met: +1.0 ps at FF (scan link between AHB descriptor registers) | whole sign-off, r11 | e812d14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 0.313 ns against 0.32 ns, after the ECO took 7 port buffers to LVT | whole sign-off, r11 | e812d14 |
-| Clock-pin slew at TT | 60 ps | 40.9 ps | `make clock-report` and sign-off `clocks`, r11 | e812d14 |
-| Port registers about their mean arrival | 5% of the period | `clk_core` 20.1 ps at SS (bound 55.6), `clk_fabric` 43.8 ps (bound 125) | sign-off `clocks`, r11 | e812d14 |
-| Static IR drop per rail | 2% | VDD 1.54%, VSS 1.54% (10.8 mV) | whole sign-off, r11 | e812d14 |
-| SLVT instances in every netlist | 0 | 0 in every netlist; final: 97,434 cells, LVT 5,413 (5.6%), RVT 92,021 (94.4%) | `make check-vt-all`, r11 | a93fa6f |
-| DRC (kit deck) and LVS | clean | pass; the deck ran on 90 of the die's 450 windows, and macros are outlines taken as black boxes | whole sign-off, r11 | e812d14 |
-| Routing | no violation, signals on M1 to M7 | 0 opens, shorts or rule violations on 98,389 nets, 703.6 mm of wire, no signal above M7 | whole sign-off, r11 | e812d14 |
-| Equivalence, final netlist to synthesized and to RTL | proved | `equiv` and `rtl` pass | whole sign-off, r11 | e812d14 |
-| Timing exceptions | each with a reason and a path | 18 exceptions, 6,611 of 65,401 timed endpoints under one; table by mode in the specification, section 9.5 | sign-off `exceptions`, r11 | e812d14 |
-| Scan | 8 chains balanced to one flop, shift through every chain | 8 chains of 1,895 flops, one lockup latch; shift simulation passes on the final netlist and refuses a cut chain | `make scan-sim`, r11 | a93fa6f |
-| Four-state simulation | no unknown control output after reset | 0 unknown in 400 cycles; refused without a reset | `make four-state`, r11 | a93fa6f |
-| Batch period at `SORT_LANES` = 4 | 4,000 cycles | 3,628 cycles (ratio 0.907) | sign-off `goals`, r11 | e812d14 |
-| Drain latency, strobe to first pooled beat | at most 7, equal in every batch | 6 and 6 | sign-off `goals`, r11 | e812d14 |
-| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | pass on RTL, synthesized and final netlists; lines 100%, branches 99.8% (r05); mutants pass with 4 survivors, of which 106 is proved equivalent | whole sign-off, r11; `make prove-mutants` | e812d14 |
-| Outline | 52% starting utilization, 2:1, fixed at RTL freeze | 51.8%, die 291.60 x 145.80 um (42,515 um2) | sign-off `goals`, r11 | e812d14 |
-| Size | as measured, `SORT_LANES` at its smallest | 91,332 synthesized cells, 97,434 placed cells besides the 16 macros (specification, section 2.1) | sign-off `size`; `make unit-count`, r11 | e812d14 |
-| Power on the workload at TT | recorded | 153.1 mW (an estimate, see below) | sign-off `power`, r11 | e812d14 |
+| Setup at SS, every mode, extracted, 5% OCV | slack at least 0 | met: +5.2 ps (rounding of a pooled sum in adder slice 4) | sign-off `slack`, r14 | 2332393 |
+| Hold at FF and SS, every mode | slack at least 0 | met: +1.4 ps at FF (`grad_data` into the write data of slice 7's register file) | sign-off `slack`, r14 | 2332393 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 0.304 ns against 0.32 ns, with no ECO swap | sign-off `electrical`, r14 | 2332393 |
+| Clock-pin slew at TT | 60 ps | 30.6 ps at the register clock pins | sign-off `clocks`, r14 | 2332393 |
+| Port registers about their mean arrival | 5% of the period | `clk_core` 31.3 ps at SS (bound 55.6), `clk_fabric` 13.9 ps (bound 125) | sign-off `clocks`, r14 | 2332393 |
+| Static IR drop per rail | 2% | VDD 1.54%, VSS 1.54% (10.8 mV), pessimistic (see below) | sign-off `ir`, r14 | 2332393 |
+| SLVT instances in every netlist | 0 | 0 in every netlist; final: 97,008 cells, LVT 5,205 (5.4%, 699.2 um2), RVT 91,803 (94.6%, 12,628.4 um2) | `make views` and `make check-vt-all`, r14 | 2332393 |
+| DRC (kit deck) and LVS | clean | pass; the deck ran on 90 of the die's 450 windows, and macros are outlines taken as black boxes | sign-off `drc`, `lvs`, r14 | 2332393 |
+| Routing | no violation, signals on M1 to M7 | 0 opens, shorts or rule violations on 97,984 nets, 704.1 mm of wire, no signal above M7 | sign-off `routing`, r14 | 2332393 |
+| Equivalence, final netlist to synthesized and to RTL | proved | `equiv` and `rtl` pass | sign-off, r14 | 2332393 |
+| Timing exceptions | each with a reason and a path | 18 exceptions, 6,611 of 65,401 timed endpoints under one; table by mode in the specification, section 9.5 | sign-off `exceptions`, r14 | 2332393 |
+| Scan | 8 chains balanced to one flop, shift through every chain | 8 chains of 1,895 flops, one lockup latch; shift simulation passes on the final netlist and refuses a cut chain | `make scan-sim`, r14 | 2332393 |
+| Four-state simulation | no unknown control output after reset | 0 unknown in 400 cycles; refused without a reset | `make four-state`, r14 | 2332393 |
+| Batch period at `SORT_LANES` = 4 | 4,000 cycles | 3,628 cycles (ratio 0.907) | sign-off `goals`, r14 | 2332393 |
+| Drain latency, strobe to first pooled beat | at most 7, equal in every batch | 6 and 6 | sign-off `goals`, r14 | 2332393 |
+| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | pass on RTL, synthesized and final netlists; lines 100%, branches 99.8%; 28 of 30 mutants and 19 of 20 control mutants caught, 106 proved equivalent by the check; survivors 14 and 101 proved masked by `make prove-mutants`, 17 argued | sign-off, r14; `make prove-mutants`, r14 | 2332393 |
+| Outline | 52% starting utilization, 2:1, fixed at RTL freeze | 51.8%, die 291.60 x 145.80 um (42,515 um2) | sign-off `goals`, r14 | 2332393 |
+| Size | as measured, `SORT_LANES` at its smallest | 91,332 synthesized cells, 97,008 placed cells besides the 16 macros (specification, section 2.1) | sign-off `size`, r14; `make unit-count`, r13 | 950ce21 |
+| Power on the workload at TT | recorded | 153.1 mW, an estimate that counts the macros twice (see below) | sign-off `power`, r14 | 2332393 |
+| Detailed route | about 90 minutes, under 24 GB | 30 min 45 s at eight threads on the machine of r13 and r14 (1 h 49 min on the earlier machine, r13a); peak 36.3 GB, not met | r13 | 950ce21 |
+| `make signoff` | within about 3.5 hours at eight threads | 1 h 11 min on the machine of r13 and r14; on the earlier machine the build alone took 3 h 4 min (r13a) | r14 | 2332393 |
+| CI (`.ci/run`) | about 20 minutes | 8 min 46 s at 15 threads on a clean clone with an empty HOME: flow to global placement 319 s beside the sign-off on the sources (163 s), then the early sign-off 207 s; 27.7 min on the earlier machine | CI timing, r14 record | 1f2bb01 |
+
+The power figure adds the specification's macro power (54.0 mW,
+`power.macro_mw`) to the power that the macros' Liberty already gives
+(60.4 mW of the 99.1 mW from Liberty), so the macros are counted twice and
+153.1 mW is high by up to 54.0 mW. The IR check draws the same sum at each
+macro, so its drop is pessimistic too. Neither check fails, so no row is
+open for it (run r13, section 4.1).
 
 ## Closed and open
 
@@ -77,32 +82,34 @@ targets for each stage: scan swap and stitching, floorplan, power grid,
 placement with the port buffers at their pins, clock trees with macro and
 clock-gate scheduling, global and detailed routing, a timing and slew ECO by
 Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
-frozen with its outline. Run r11's whole sign-off passes on the routed block
-of run r10 after the ECO, and the project's own checks pass on it.
+frozen with its outline. `make signoff` from an empty build folder gives
+SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
+every own check passes on both.
 
 Open, each with its run record:
 
-* `make signoff` on the committed flow has not yet given SIGNOFF PASS from
-  a clean checkout. Run r12 took the flow of commit 930f4dd to GDS, and only
-  its electrical and slack checks ran (run r12, section 6).
-* Detailed routing takes far longer than the aim of about 90 minutes and
-  needs about 36 GB. More room on M2 and M3 cut the first pass's violations
-  by 13% and the stage from 3 h 8 min to 2 h 13 min (run r12, section 3);
-  the memory is unchanged and its cause was not found.
-* CI takes about 32 minutes (1,934 s measured on a clean clone with the
-  steps side by side), against an aim of 20. Most of what is left is one
-  sign-off timing audit of `shift` and the placement of CI's database.
-* Mutants 14, 101 and 17 survive. 14 and 101 are argued to change no port
-  behaviour, and a proof of each on the whole core did not finish in 25
-  minutes. 17 changes only timing (Invar-EMB Design Review, section 4).
-* The ECO's rework (sizing and buffers, with a reroute) has not completed on
-  this block (runs r07 and r09); runs r10 and r11 needed only Vt swaps.
+* The detailed route needs 36.3 GB at eight threads against the aim of
+  under 24 GB. The memory rises in the first fifth of the first pass and
+  its cause was not found (run r13, section 3). Its time met the aim only
+  because the machine of runs r13 and r14 is faster.
+* Mutant 17 survives and is argued, not proved: it inverts a register
+  file's write clock, which changes only timing (Invar-EMB Design Review,
+  section 4.3). Mutants 14 and 101 survive the sign-off's check and are
+  proved masked by the project's own proofs (section 4.2 there).
+* The ECO's rework (sizing and buffers, with a reroute) has not completed
+  on this block (runs r07 and r09); runs r10 to r14 needed at most Vt
+  swaps.
 * The project's Liberty keeps a condition on the clock arc of the ICG cells,
   so the project's own timing of `shift` leaves the flops behind the clock
   gates untimed (1,489 setup endpoints). Sign-off times them.
-* The power figure adds the specification's macro power (54.0 mW) to what
-  the macros' Liberty gives, so the macros may be counted twice in the
-  153.1 mW (Invar-EMB Integration Notes, section 8.5).
+* Hold at FF is +1.4 ps. Flat timing at the chip can read hold inside a
+  block a few ps worse than the block alone, so chip integration should
+  time the block flat with its netlist and SPEF (Invar-EMB Integration
+  Notes, section 9.2).
+* The macro clock pins lead the register tree by 14.1 ps on average at FF,
+  not the planned 30 ps (`make hold-report`, run r13); hold is met without
+  it.
+* Power and IR drop count the macros twice (above).
 
 ## Use
 
@@ -119,24 +126,35 @@ the flow through global placement with its floorplan check, the Vt count of
 every netlist, the checks' own failure tests, and `signoff run --early` on the
 placed database, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block from the checkout to GDS, runs
-`signoff run signoff/invar_emb.toml`, builds the hand-off views and runs the
-project's own checks: the views against the block's own timing and its
-failure test, Vt count of every netlist, scan shift simulation and its
-failure test, four-state simulation and its failure test, floorplan and
-utilization check, clock skew, insertion and slew at every corner, worst
-paths by class, the exceptions report and its failure test, the hold-buffer
-report and the mutant proofs. It took about five and a half hours on eight
-threads on run r10 (46 minutes to the tree, 16 minutes of global route,
-3 h 8 min of detailed route, 10 minutes of ECO, fill and GDS, and an hour of
-sign-off) and runs outside CI. `RECORD=1` writes the run's figures to
-runs/signoff.csv, and `ECO_REWORK=0` keeps the ECO to Vt swaps.
+`make signoff` rebuilds the block from the checkout to GDS, starts
+`signoff run signoff/invar_emb.toml` at THREADS (default 8), and beside it
+at OWN_THREADS (default 7) builds the hand-off views and runs the project's
+own checks: the views against the block's own timing and its failure test,
+Vt count of every netlist, scan shift simulation and its failure test,
+four-state simulation and its failure test, floorplan and utilization
+check, clock skew, insertion and slew at every corner, worst paths by
+class, the exceptions report and its failure test, the hold-buffer report
+and the mutant proofs. It ends with a line `N passed, N failed` and runs
+outside CI. On run r14 it took 70 min 53 s: the build 50 min 2 s, of which
+detailed route 30 min 54 s, then 20 min 51 s of views and own checks with
+the sign-off command beside them, which took 16 min 24 s. On the machine of
+the runs before r13 it took about three times as long. `ECO_REWORK=0` keeps the ECO to Vt swaps.
+
+`RECORD=1` writes the run's figures to runs/signoff.csv. `RELEASE=1` applies
+the sign-off command's release bars, which include that the figures lie
+within 2% of the committed runs/signoff.csv, so a release takes two runs:
+`make signoff RECORD=1`, a commit of runs/signoff.csv, then
+`make signoff RELEASE=1` on a clean clone of that commit. The two together
+are refused.
+
+`make placement-image` and `make layout-image` draw runs/placement.png (the
+final placement by unit) and runs/layout.png from the build.
 
 Stages can be run one at a time: `make synth`, `scan`, `floorplan`, `pdn`,
 `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `finish`, `gds`, `views`, and the checks
 `make check-vt-all`, `check-floorplan`, `clock-report`, `scan-sim`,
 `four-state`, `check-views`, `path-report`, `exception-report`,
-`hold-report`, `unit-count`, `prove-mutants` and `layout-image`. `tests/run_bench.sh` runs the bench alone.
+`hold-report`, `unit-count`, `prove-mutants`, `placement-image` and `layout-image`. `tests/run_bench.sh` runs the bench alone.
 
 ## Layout of the repository
 
@@ -149,7 +167,7 @@ Stages can be run one at a time: `make synth`, `scan`, `floorplan`, `pdn`,
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | scripts/ | library set-up, Vt count, floorplan check, clock, path, exception, hold and unit reports, views check, scan and four-state simulation, CI and sign-off steps |
-| formal/ | equivalence proofs of surviving mutants |
+| formal/ | own proofs that surviving mutants 14, 101 and 106 cannot change a port (`make prove-mutants`) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records, layout pictures, sign-off figures |
