@@ -16,7 +16,7 @@ budgets in the Invar-EMB Specification.
 The released block (release 1.0) is the routed database that ``make
 signoff`` builds from an empty build folder at commit 2332393. The release
 run r14 did so, and its sign-off with the release bars gave SIGNOFF PASS with
-28 checks passed and nothing open. Run r13, the same ``make signoff`` on
+29 checks passed and nothing open. Run r13, the same ``make signoff`` on
 commit 950ce21, built the same database, and its sign-off with ``--record``
 wrote the figures that the release compares with. Every measured figure in
 these notes comes from run r13 or r14, as named, either from the sign-off

@@ -609,7 +609,10 @@ macros 10.8 to 49.5 ps ahead of it (``6_cts_schedule.txt``).
 On the routed block the clock report gives the figures below: late
 arrivals at the register clock pins, from the clock port, with the 5%
 derate, on extracted parasitics. The port spread is the largest distance
-of a port register from the mean, against its bound of 5% of the period.
+of a port register from the late mean, against its bound of 5% of the
+period. Sign-off's ``clocks`` check takes the mean midway between each
+register's early and late arrival and finds 31.3 ps for ``clk_core`` and
+13.9 ps for ``clk_fabric`` at SS (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -1423,8 +1426,8 @@ the resources below.
 Detailed routing ends with no violation after seven passes, with 704.1 mm of
 wire and 998,406 vias and no signal above M7 (sign-off ``routing`` check).
 The M6 budget over the partial-sum rows held: M6 is a third used overall,
-and the router's markers after its second pass lie at the cells' pins on
-M2 and M3, not over the macros (run r13, section 3).
+and of the router's 3,090 markers after its second pass, 2,753 lie on M2 and
+M3, which the macros block, and none on M6 (run r13, section 3).
 
 10.5 Power
 ----------
