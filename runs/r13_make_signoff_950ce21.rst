@@ -161,7 +161,8 @@ The router's memory after each step of run r13 was 2.2 GB after pin access,
 21.3 GB at a fifth, 25.8 GB at three tenths and 31.9 GB at its end. It rises
 fastest at the start of the first pass, while the eight workers route their
 first regions, and hardly at all in the later passes. What holds it was not
-found; a trial on its cause is section 3.1.
+found; two trials on its cause are section 3.1. They show that it does
+not come from the number of threads.
 
 The router wrote its markers after each pass from the second on (the files
 ``7_route_drc.rpt-N.rpt``); the first pass's 28,698 markers were not
@@ -207,6 +208,43 @@ access in 1 min 54 s on run r13, at the same 2.1 GB. The trial was stopped
 there, before the routing passes, so that the release run could start; it
 shows that capping the arenas costs far more time than the route has to
 spare, and it says nothing yet about the memory of the passes.
+
+A second trial, after run r14, ran the same session with the stock
+allocator at four threads in place of eight. (With ``-droute_end_iter 1``
+the router ran two passes, the first and the second.) Its memory at each
+tenth of the first pass matches run r13's at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the first pass
+     - Eight threads, run r13 (GB)
+     - Four threads, trial (GB)
+   * - a tenth
+     - 10.8
+     - 10.1
+   * - a fifth
+     - 21.3
+     - 20.5
+   * - three tenths
+     - 25.8
+     - 25.0
+   * - the whole pass
+     - 31.9
+     - 31.6
+   * - peak, first two passes
+     - 36.3
+     - 33.9
+
+The two passes left 28,698 and 3,090 violations, as at eight threads, and
+took 17 min 35 s and 20 min 14 s against 11 min 4 s and 11 min 20 s. The
+process's largest resident size was 34.7 GB. The memory therefore does not
+scale with the number of threads: it is data that the router keeps for the
+whole design, and most of it is built while the first fifth of the first
+pass's regions are routed. Fewer threads would not bring the route under
+24 GB. Which data the router holds, and why those regions add so much, was
+not found; reading the router's own memory use needs a build of it with
+profiling, which was not done.
 
 4. Sign-off figures
 ===================

@@ -89,9 +89,10 @@ every own check passes on both.
 Open, each with its run record:
 
 * The detailed route needs 36.3 GB at eight threads against the aim of
-  under 24 GB. The memory rises in the first fifth of the first pass and
-  its cause was not found (run r13, section 3). Its time met the aim only
-  because the machine of runs r13 and r14 is faster.
+  under 24 GB. The memory rises in the first fifth of the first pass, is
+  the same at four threads (33.9 GB), and so is held for the whole design,
+  but what the router holds was not found (run r13, section 3). Its time met
+  the aim only because the machine of runs r13 and r14 is faster.
 * Mutant 17 survives and is argued, not proved: it inverts a register
   file's write clock, which changes only timing (Invar-EMB Design Review,
   section 4.3). Mutants 14 and 101 survive the sign-off's check and are
