@@ -323,6 +323,33 @@ descriptors. The core finishes the batches that it holds. Software sets
 CTRL.enable again to resume, and the status registers show the core's counts
 again after the next refresh.
 
+4.5 Batch period and memory wait
+--------------------------------
+
+From release 1.1, STAT_PERIOD and STAT_WAIT give the period of the last
+finished batch and the cycles of it in which the memory network held the block
+back (Invar-EMB Interface, section 3.6). Software reads them as follows:
+
+1. Read STAT_PERIOD. Bits 31:16 are the batch's number, as STAT_BATCH.batches
+   counted it, and bits 15:0 its period in ``clk_core`` cycles.
+2. Read STAT_WAIT. Bits 15:0 are the wait of the same batch, captured by the
+   read of step 1.
+3. If bits 31:16 of the two reads differ, another master has read STAT_PERIOD
+   in between: read both again.
+
+To see every batch, software reads at least once a batch period, about 4 us at
+the throughput target. A period of 65,535 means that many cycles or more. A
+batch that is bound by the sort shows a period near the target and a small
+wait. A period well above the target with a wait that makes up most of the
+difference shows a slow memory network, and one without such a wait points at
+the ID source or the tensor core. A batch field of 0 with a period of 0 means
+that no batch has finished since the core reset.
+
+A core reset clears the counts, and the status copies show zeros within 32
+``clk_fabric`` cycles. A read just after a core reset may still return the
+figures of a batch finished before it, with its old number. A fabric reset
+clears the copies and the capture, and a read returns 0 until the next refresh.
+
 5 Tensor core
 =============
 

@@ -362,8 +362,12 @@ in ID-link order. With IDs sent as F1, F2, B1, for example, B1's gradients are
 taken only after F2 has been drained, so the strobe for F2 must not wait for
 anything of B1.
 
-Batches finish in ID-link order. STAT_BATCH.batches counts a forward batch at
-its ``east_pool_last`` and a backward batch at its last scatter-add transfer.
+Batches finish in ID-link order, at most one in a cycle. A batch finishes in the
+cycle in which STAT_BATCH.batches counts it. A forward batch finishes in the
+cycle of its ``east_pool_last`` beat. A backward batch finishes two cycles after
+the cycle in which its last scatter-add is transferred, and a backward batch
+with no scatter-add (every ID dropped) finishes five cycles after its last
+gradient beat, or later if its dedup map is loaded later than that.
 
 3 Registers
 ===========
@@ -417,6 +421,14 @@ registers are ignored with OKAY.
      - STAT_ERROR
      - RO
      - Stale beats, ignored strobes and framing errors
+   * - 0x010
+     - STAT_PERIOD
+     - RO
+     - Period of the last finished batch and its number (release 1.1)
+   * - 0x014
+     - STAT_WAIT
+     - RO
+     - Memory wait of the batch of the last STAT_PERIOD read (release 1.1)
    * - 0x100 + 16t
      - ROW_BASE[t]
      - RW
@@ -493,6 +505,27 @@ The fields of each register are given below. Bits not listed read 0.
      - framing
      - 0 (both resets)
      - Framing errors of the ID and gradient links, wrapping
+   * - STAT_PERIOD
+     - 15:0
+     - period
+     - 0 (both resets)
+     - ``clk_core`` cycles of the last finished batch, saturating at 65,535
+   * - STAT_PERIOD
+     - 31:16
+     - batch
+     - 0 (both resets)
+     - STAT_BATCH.batches as it counted that batch, wrapping
+   * - STAT_WAIT
+     - 15:0
+     - wait
+     - 0 (fabric reset)
+     - Memory-wait cycles of the batch named in bits 31:16, saturating at
+       65,535
+   * - STAT_WAIT
+     - 31:16
+     - batch
+     - 0 (fabric reset)
+     - The same batch as STAT_PERIOD.batch of the last STAT_PERIOD read
    * - ROW_BASE[t]
      - 31:0
      - base
@@ -551,6 +584,71 @@ refresh. A count reaches its copy within two turns of the handshake, which is
 less than 32 ``clk_fabric`` cycles. The fabric reset clears the copies, and the
 next refresh shows the core's counts again.
 
+3.6 Batch period and memory wait
+--------------------------------
+
+STAT_PERIOD and STAT_WAIT are present from release 1.1. They tell software
+whether a batch was bound by the sort or held back by the memory network.
+
+The core counts in ``clk_core`` cycles. The core holds a batch in a cycle if the
+first ID of that batch was transferred on the ID link in an earlier cycle and
+the batch has not finished in an earlier cycle (section 2.7). The interval of a
+batch is every cycle in which the core holds a batch, from the cycle after the
+previous batch finished up to and including the cycle in which the batch
+itself finishes. Cycles in which the core holds no batch are not counted, so
+the interval of a batch taken by an idle core, or the first after a core reset,
+starts in the cycle after its first ID is transferred. The examples below
+follow from the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - STAT_PERIOD.period
+   * - A batch whose first ID is transferred in cycle t into an idle core, and
+       which finishes in cycle f
+     - f - t
+   * - A batch that finishes in cycle f while the core has held a batch in
+       every cycle since the previous finish in cycle p
+     - f - p, the batch period of the throughput target
+   * - The same, with n cycles between p and f in which the core held no
+       batch
+     - f - p - n
+
+A cycle of the interval is a memory-wait cycle if one or more of the following
+holds in it:
+
+* ``west_rreq_valid`` is high and ``west_rreq_ready`` is low,
+* ``west_sadd_valid`` is high and ``west_sadd_ready`` is low,
+* translation holds a forward row read that it would issue in this cycle (its
+  first ID of a row, the read hold-off after a core reset over, and the request
+  register free), no staging row is free, and no completed row is waiting for
+  the adder array.
+
+A cycle counts once however many of these hold. The last condition is not seen
+at the ports. It leaves out a full staging buffer whose rows have returned and
+wait for the adder array, as happens while a held drain strobe keeps the
+partial-sum buffer with the batch ahead. STAT_WAIT.wait is never larger than
+STAT_PERIOD.period.
+
+Both counts saturate at 65,535 and stay there until the batch finishes, so
+65,535 means 65,535 cycles or more. When a batch finishes, the core publishes
+its period, its wait and its number, which is STAT_BATCH.batches including that
+batch, together, and both counts start again from 0. The three are published two
+cycles after STAT_BATCH.batches counts the batch, and a status copy taken
+between the two shows the new STAT_BATCH beside the previous batch's period.
+The batch field, not STAT_BATCH, names the batch that the counts describe. A
+batch field of 0 with a period of 0 means that no batch has finished since the
+core reset.
+
+A read of STAT_PERIOD that gets OKAY also captures the wait and the batch field
+of the same status copy, and a later read of STAT_WAIT returns that capture.
+Software reads STAT_PERIOD and then STAT_WAIT, and the two describe the same
+batch whatever refresh falls between the reads. A second master that reads
+STAT_PERIOD between the two replaces the capture, so software compares the two
+batch fields and reads both again if they differ.
+
 4 Contention and order
 ======================
 
@@ -602,6 +700,20 @@ address or resource, or states that the order is free.
    * - Two STAT reads while a counter changes
      - Each returns a completed snapshot, and the two may come from different
        snapshots.
+   * - A STAT_PERIOD read and a refresh of the status copy at the same edge
+     - The read and its capture of STAT_WAIT both take the copy from before
+       the refresh.
+   * - A refresh between a STAT_PERIOD read and the following STAT_WAIT read
+     - STAT_WAIT returns the capture, from the same batch as the STAT_PERIOD
+       read.
+   * - A STAT_WAIT read with no STAT_PERIOD read since the fabric reset
+     - Returns 0.
+   * - Two masters reading STAT_PERIOD and STAT_WAIT in turn
+     - Order free. The capture belongs to the last STAT_PERIOD read, and the
+       batch fields show a mismatch.
+   * - A batch that finishes while the next is held
+     - The next interval starts in the following cycle, with no gap and no
+       cycle counted twice.
 
 5 Power-up
 ==========
@@ -641,8 +753,11 @@ While the core reset is in force, the ports behave as listed below.
      - Low
    * - ``west_rreq_valid``, ``west_sadd_valid``
      - Low. A request waiting for ready is abandoned.
-   * - ``east_pool_valid``, ``east_pool_last``, ``east_pool_avail``
+   * - ``east_pool_valid``
      - Low. A drain in progress stops.
+   * - ``east_pool_last``, ``east_pool_avail``
+     - Low from edge e0 + 2, as their values before the reset in the cycle
+       before that (see below)
    * - Address, tag and data outputs
      - Undefined while their valid is low
    * - ``west_rrsp`` beats, ``east_drain_strobe``
@@ -654,6 +769,22 @@ the others, and pooled rows of an interrupted drain are incomplete. The
 fabric domain runs on. Status reads return the last snapshot until the
 handshake has restarted, which the core does only after it has seen the
 request low. Counts then read from zero.
+
+The reset also clears the batch period and memory-wait counts, their published
+values and the batch field (section 3.6). A batch that the reset cuts off never
+finishes, and the next interval starts after the first ID transferred after the
+reset. Each STAT read returns one status copy, either the last copy taken
+before edge e0 + 2 or a later one, never a mix of the two. A read of
+STAT_PERIOD in the first cycle after the reset therefore returns either the
+values from before the reset or zeros. Zeros are shown from at most 32
+``clk_fabric`` cycles after edge e0 + 2. The STAT_WAIT capture is in the fabric
+domain and keeps its value until the next STAT_PERIOD read.
+
+``east_pool_last`` and ``east_pool_avail`` are registers that take their reset
+value at edge e0 + 2 and are not gated by the reset at the port, so in the
+cycle from e0 + 1 to e0 + 2 they may keep the values they had. The tensor core
+reads ``east_pool_last`` only with ``east_pool_valid``, which is low in that
+cycle.
 
 After the reset ends, the ports behave as follows:
 
@@ -687,6 +818,12 @@ strobes, gradients, combines and scatter-adds. A batch partly received on the
 ID link waits for the rest. The lock stays set while ``core_active`` is high,
 so the descriptors cannot change under these batches. The core's counters are
 not cleared.
+
+The reset clears the copies of STAT_PERIOD and the STAT_WAIT capture. A read of
+either in the first cycle after the reset returns 0, because the first refresh
+after the reset needs at least eight ``clk_fabric`` cycles with the acknowledge
+low. A read of STAT_PERIOD after the next refresh returns the core's last
+published period and batch again.
 
 A transfer whose address phase is in the first cycle after ``ahb_hresetn``
 rises is taken normally. A write to CTRL takes effect, a read returns its data

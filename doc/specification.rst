@@ -730,7 +730,7 @@ is two stages of ``emb_sync``, which stay off the scan chains.
    * - Status acknowledge
      - core to fabric
      - Synchronizer, four-phase handshake
-   * - Status data, 64 bits
+   * - Status data, 112 bits (64 in release 1.0)
      - core to fabric
      - Held register, stable while the acknowledge is high
 
@@ -744,7 +744,8 @@ whenever the core can read them.
 
 The status handshake runs without a break. The core loads the held data
 register with its counters (batches, dropped IDs, stale beats, ignored
-strobes, framing errors) and raises the acknowledge, and the fabric copies the
+strobes, framing errors and, from release 1.1, the last batch's period, wait
+and number) and raises the acknowledge, and the fabric copies the
 data when it sees the acknowledge. After a reset of either side, that side
 starts a new handshake only after it has seen the other side's signal low
 through its synchronizer.
