@@ -75,7 +75,8 @@
       "+test=descriptor_lock",
       "+test=core_reset",
       "+test=backpressure",
-      "+test=invalid_ids"
+      "+test=invalid_ids",
+      "+test=memory_wait"
     ]
   },
   "spec": "doc/specification.rst",
