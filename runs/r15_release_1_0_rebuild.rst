@@ -74,7 +74,7 @@ machine.
    * - Whole build
      - 6,312 s (1 h 45 min)
    * - Sign-off command at four jobs
-     - about 44 min
+     - 42 min 45 s
 
 The detailed route took twice as long as in run r14 (1,854 s). The load
 average stood near 10 through it, from the ECO's trial runs beside it, so
