@@ -117,6 +117,8 @@ include flow/views.mk
 include flow/exceptions.mk
 include formal/formal.mk
 include flow/reports.mk
+include flow/eco_status.mk
+include flow/eco_status_checks.mk
 
 # ------------------------------------------------------------------
 # Vt check

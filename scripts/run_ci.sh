@@ -77,11 +77,15 @@ start_step signoff_sources signoff run signoff/invar_emb.toml --only "$groups" -
 start_step flow_global_place make ci-place THREADS="$flow_threads"
 
 finish_step count_vt_refuses
-finish_step flow_global_place
 
-# The steps below wait for the sources' run to free its share. That
-# run ends well before the flow does.
+# The sources' run ends well before the flow does, and the sign-off on
+# the patched sources of release 1.1 takes its share beside the flow.
 finish_step signoff_sources
+start_step signoff_eco_sources bash -c "make status-eco-src && signoff run signoff/invar_emb_eco.toml \
+    --only '$groups' -j $source_jobs --out build/signoff/ci_eco_sources"
+
+finish_step flow_global_place
+finish_step signoff_eco_sources
 
 # ------------------------------------------------------------------
 # Placed database
