@@ -669,3 +669,125 @@ for the reason given.
        together with the control that orders drains, gradients and
        combines. Only a timing view would show the change, as half-cycle
        paths to the write pins.
+
+5 Review of the status-register change
+======================================
+
+Release 1.1 adds STAT_PERIOD and STAT_WAIT (Invar-EMB Interface, section 3.6).
+The change crosses the status transfer, so its plan was read before the patch
+was written, by working through it a refresh between the two reads, a core
+and a fabric reset alone in mid-batch and mid-transfer, overlapping batches,
+saturation and a read in the first cycle after each reset ends, against the
+released RTL. Cases that held are not listed: the capture of STAT_WAIT on the
+STAT_PERIOD read's edge keeps the pair coherent across a refresh, a read in
+the first cycle after a fabric reset returns 0 because the first request
+needs eight quiet cycles, and a first ID transferred in the cycle of the
+previous finish gives a period equal to the distance of the two finishes. The
+faults found are listed below with their fixes. Bench runs are those of the
+ECO bench, which adds the run ``memory_wait`` to the eleven of release 1.0 and
+checks both registers in all twelve. All twelve fail on the released RTL and
+pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The tensor core holds the drain strobe of forward batch F1 for 5,000
+       cycles. F2's 32 reads return at once, but its rows cannot reach the
+       adder array while F1 owns the partial-sum buffer, so all 32 staging
+       rows stay in use and translation cannot issue. Counting that as a
+       staging stall gives F1 a wait near its whole period although memory
+       stalled nothing.
+     - medium
+     - A staging stall counts only while no completed row waits for the adder
+       array.
+     - ``memory_wait``: a forward batch whose drain strobe is withheld for
+       66,000 cycles while the next batch's 64 rows fill staging; the period
+       saturates and the wait stays within the bench's bounds (40 read, 20 to
+       50 allowed). The mutant that holds the waiting-row term at 1 is caught
+       there.
+   * - 26
+     - A backward batch whose IDs are all dropped issues no scatter-add, so
+       "two cycles after the last scatter-add" defines no finish. Its finish
+       is five cycles after its last gradient beat, or later if its map is
+       loaded late, which the ports do not show. The interface also said that
+       a backward batch is counted at its last scatter-add, two cycles early.
+     - medium
+     - The Invar-EMB Interface, section 2.7, gives both finish cycles.
+     - The bench takes the five-cycle finish and allows 256 cycles more for
+       such a batch. In ``invalid_ids`` the RTL met the five-cycle finish
+       exactly. A late map load is not reached by any run.
+   * - 27
+     - The staging condition of the wait uses translation's head and the
+       staging rows in use, which no port shows, so a bench that sees only
+       ports cannot count it exactly. Whether a cycle in which the request
+       register is draining counts was also left open.
+     - medium
+     - The condition is written out as a signal expression, the request
+       register free included. The bench checks STAT_WAIT exactly where the
+       condition cannot hold and by bounds elsewhere.
+     - Every run: STAT_WAIT exactly where the staging condition cannot hold (53
+       reads over the twelve runs), by bounds elsewhere; ``memory_wait`` long
+       round trip reads 511 against bounds of 425 to 1,176. The bounds rest on
+       allowances of the bench, not on figures of the interface.
+   * - 28
+     - One flop that ORs both west ready inputs (555 ps input budget) with
+       translation and staging state must sit far from at least one of them.
+       ``west_sadd_ready`` already has the block's worst input path
+       (+25.4 ps) with about 550 loads, and block setup slack is +5.2 ps.
+     - medium
+     - Each stall has its own flop beside its source, and a second stage ORs
+       them, with held and finish delayed to match.
+     - The ECO's sign-off timing (run r16).
+   * - 29
+     - A core reset of three cycles just after a status capture: a read in the
+       first cycle after the reset returns the figures from before it, and
+       the plan gave no expected value.
+     - medium
+     - The interface states that such a read returns one status copy, either
+       from before the reset or zeros, and zeros within 32 ``clk_fabric``
+       cycles.
+     - ``memory_wait``: a core reset of 300 cycles mid-batch, after which the
+       first read returns zeros, and one of 20 cycles, after which it returned
+       the copy from before the reset. ``core_reset`` reads the pair after each
+       reset.
+   * - 30
+     - The plan left out the scan of about 210 new flops in two clock domains,
+       and the ECO's sign-off configuration.
+     - medium
+     - The ECO swaps and stitches the new flops into the eight chains, kept
+       balanced to one flop, and has its own sign-off configuration with a
+       frozen table.
+     - ECO scan step: eight chains of 1,922 flops with one lockup latch; scan
+       shift simulation on the ECO netlist (run r16); sign-off ``frozen`` and
+       the rest of the ECO configuration (run r16).
+   * - 31
+     - A sketch of the additions mapped to 928 cells before repair, more than
+       a few hundred, near the limit of 1,500 that the change set.
+     - low
+     - The capture stays, because the two registers must be coherent without
+       a retry. The measured count is in the ECO's run record.
+     - ECO patch report: 1,024 cells added (216 flops) and 134 removed, then
+       102 by repair (run r16).
+   * - 32
+     - ``east_pool_last`` and ``east_pool_avail`` are not gated by the reset
+       at the port, so in the cycle from edge e0 + 1 to e0 + 2 of a core reset
+       they keep their values, where the interface said that they are low.
+     - low
+     - No change to release 1.0's logic. The interface states the cycle, and
+       that ``east_pool_last`` counts only with ``east_pool_valid``, which is
+       low.
+     - Found by reading the RTL; no run reaches it.
+   * - 33
+     - A second master reads STAT_PERIOD between another master's reads of
+       STAT_PERIOD and STAT_WAIT and replaces the capture.
+     - low
+     - Both registers carry the batch field. The integration notes' sequence
+       compares the two and reads again when they differ.
+     - Not tested. The bench has one AHB master.
