@@ -169,7 +169,7 @@ ECO_PHYSICAL   := flow/eco_status/procs.tcl $(FLOW_TCL)
 ECO_START_RUN   = ECO_START=$(ECO_START) ECO_DIR=$(ECO)
 ECO_PARASITICS := $(RESULT)/7_route_slow.spef $(RESULT)/7_route_fast.spef
 
-.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-global-route status-eco-route status-eco
+.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-global-route status-eco-route status-eco-slew-swap status-eco
 
 ECO_HASHED_scan   := $(ECO_START) $(REPORT)/5_scan_chains.txt
 ECO_SETTINGS_scan := ECO_START=$(ECO_START)
@@ -249,13 +249,32 @@ status-eco-route: $(ECO)/7_route.odb
 	@cat $(ECO_REPORT)/7_route.txt
 
 # ------------------------------------------------------------------
+# 8b Slew misses on the routed wires
+# ------------------------------------------------------------------
+
+# Drivers over the slew limit are found on the extracted wires and
+# listed for the finish step, which swaps them to their LVT flavour.
+# Any miss that a swap leaves stops the build.
+ECO_HASHED_slew_swap   := $(ECO_START)
+ECO_SETTINGS_slew_swap := ECO_START=$(ECO_START)
+
+$(ECO_STAMP)/slew_swap.sha: flow/eco_status/slew_swap.tcl $(ECO_PHYSICAL) $(FLOW_SDC) $(ECO)/7_route.odb
+
+$(ECO)/7_slew_swap.tcl $(ECO_REPORT)/7_slew_swap.txt &: $(ECO_STAMP)/slew_swap.sha
+	@mkdir -p $(ECO_LOG)
+	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/slew_swap.tcl,$(ECO_LOG)/7_slew_swap.log)
+
+status-eco-slew-swap: $(ECO)/7_slew_swap.tcl
+	@cat $(ECO_REPORT)/7_slew_swap.txt
+
+# ------------------------------------------------------------------
 # 9  Fill, final views and Vt count
 # ------------------------------------------------------------------
 
 ECO_HASHED_finish   := $(ECO_START)
 ECO_SETTINGS_finish := ECO_START=$(ECO_START)
 
-$(ECO_STAMP)/finish.sha: flow/eco_status/finish.tcl $(ECO_PHYSICAL) $(FLOW_SDC) $(ECO)/7_route.odb
+$(ECO_STAMP)/finish.sha: flow/eco_status/finish.tcl $(ECO_PHYSICAL) $(FLOW_SDC) $(ECO)/7_route.odb $(ECO)/7_slew_swap.tcl
 
 $(ECO)/8_final.odb $(ECO)/8_final.def $(ECO)/8_final.v &: $(ECO_STAMP)/finish.sha
 	@mkdir -p $(ECO_LOG)

@@ -21,7 +21,119 @@ gds   = "build/invar_emb_eco/8_final.gds"
 start  = "build/invar_emb/8_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
-reason = "release 1.1 adds two status registers to the signed-off release 1.0 by a functional ECO on its routed database"
+reason = "release 1.1 adds two status registers to the signed-off release 1.0 by a functional ECO on its routed database; the cells excepted are the old read-data logic of ahb_hrdata, which the patch leaves without loads and sweeps (reports/2_patch.txt of the ECO), and two start cells that repair resized on changed nets and legalization moved (reports/6_repair.txt)"
+
+# Swept read-data cells, then the two resized cells
+except = ['place4345', 'place4346', 'place4347', 'place4348', 'place4349',
+          'place4350', 'place4351', 'place4352', 'place4353', 'place4354',
+          'place4448', 'place4449', 'place4450', 'place4451', 'place4452',
+          'place4453', 'place4454', 'place4455', 'place4456', 'place4457',
+          'place4458', 'place4459', 'place4460', 'place4461', 'place4462',
+          'place4463', 'place4464', 'place4465', 'place4466', 'place4591',
+          'place4943', 'u_ahb_slave.ahb_hrdata\[0\]_reg_D_58',
+          'u_ahb_slave.ahb_hrdata\[0\]_reg_D_63',
+          'u_ahb_slave.ahb_hrdata\[0\]_reg_D_7',
+          'u_ahb_slave.ahb_hrdata\[0\]_reg_D_8',
+          'u_ahb_slave.ahb_hrdata\[0\]_reg_D_85',
+          'u_ahb_slave.ahb_hrdata\[0\]_reg_D_9',
+          'u_ahb_slave.ahb_hrdata\[10\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[10\]_reg_D_8',
+          'u_ahb_slave.ahb_hrdata\[10\]_reg_D_9',
+          'u_ahb_slave.ahb_hrdata\[11\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[11\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[11\]_reg_D_80',
+          'u_ahb_slave.ahb_hrdata\[12\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[12\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[12\]_reg_D_80',
+          'u_ahb_slave.ahb_hrdata\[13\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[13\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[13\]_reg_D_82',
+          'u_ahb_slave.ahb_hrdata\[14\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[14\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[14\]_reg_D_80',
+          'u_ahb_slave.ahb_hrdata\[15\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[15\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[15\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[16\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[16\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[16\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[17\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[17\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[17\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[18\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[18\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[18\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[19\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[19\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[19\]_reg_D_23',
+          'u_ahb_slave.ahb_hrdata\[1\]_reg_D_18',
+          'u_ahb_slave.ahb_hrdata\[1\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[1\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[1\]_reg_D_81',
+          'u_ahb_slave.ahb_hrdata\[1\]_reg_D_84',
+          'u_ahb_slave.ahb_hrdata\[20\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[20\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[20\]_reg_D_80',
+          'u_ahb_slave.ahb_hrdata\[21\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[21\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[21\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[22\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[22\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[22\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[23\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[23\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[23\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[24\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[24\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[24\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[25\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[25\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[26\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[26\]_reg_D_25',
+          'u_ahb_slave.ahb_hrdata\[26\]_reg_D_26',
+          'u_ahb_slave.ahb_hrdata\[27\]_reg_D_16',
+          'u_ahb_slave.ahb_hrdata\[27\]_reg_D_17',
+          'u_ahb_slave.ahb_hrdata\[27\]_reg_D_2',
+          'u_ahb_slave.ahb_hrdata\[28\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[28\]_reg_D_16',
+          'u_ahb_slave.ahb_hrdata\[28\]_reg_D_17',
+          'u_ahb_slave.ahb_hrdata\[28\]_reg_D_2',
+          'u_ahb_slave.ahb_hrdata\[29\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[29\]_reg_D_15',
+          'u_ahb_slave.ahb_hrdata\[29\]_reg_D_16',
+          'u_ahb_slave.ahb_hrdata\[29\]_reg_D_17',
+          'u_ahb_slave.ahb_hrdata\[2\]_reg_D_2',
+          'u_ahb_slave.ahb_hrdata\[2\]_reg_D_23',
+          'u_ahb_slave.ahb_hrdata\[30\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[30\]_reg_D_16',
+          'u_ahb_slave.ahb_hrdata\[30\]_reg_D_17',
+          'u_ahb_slave.ahb_hrdata\[30\]_reg_D_2',
+          'u_ahb_slave.ahb_hrdata\[31\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[31\]_reg_D_18',
+          'u_ahb_slave.ahb_hrdata\[31\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[3\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[3\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[3\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[4\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[4\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[4\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[5\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[5\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[5\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[6\]_reg_D_20',
+          'u_ahb_slave.ahb_hrdata\[6\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[6\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[7\]_reg_D_1',
+          'u_ahb_slave.ahb_hrdata\[7\]_reg_D_21',
+          'u_ahb_slave.ahb_hrdata\[7\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[8\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[8\]_reg_D_23',
+          'u_ahb_slave.ahb_hrdata\[8\]_reg_D_24',
+          'u_ahb_slave.ahb_hrdata\[9\]_reg_D_2',
+          'u_ahb_slave.ahb_hrdata\[9\]_reg_D_22',
+          'u_ahb_slave.ahb_hrdata\[9\]_reg_D_23',
+          'u_ahb_slave.request_size\[1\]_reg_QN_10',
+          'place8273', 'u_status_xfer.u_acknowledge_sync.stage2_reg_QN_3']
 
 # ------------------------------------------------------------------
 # Targets of the ECO

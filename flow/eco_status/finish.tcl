@@ -10,6 +10,22 @@ set_thread_count $threads
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
+# Slew swaps
+# ------------------------------------------------------------------
+
+# The LVT flavour has the same footprint and pins, so the wires stay
+set slew_swaps {}
+source $eco_dir/7_slew_swap.tcl
+foreach swap $slew_swaps {
+    lassign $swap name master faster
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        error "finish: slew swap of $name from $master does not match the database"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+}
+
+# ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
