@@ -1623,3 +1623,52 @@ The points below were found by runs and are open.
 The M6 margin over the eastmost partial-sum macros, listed here before
 detailed routing had run, is settled: the block routes with no violation
 (section 10.4).
+
+13 Release 1.1
+==============
+
+Release 1.1 adds the registers STAT_PERIOD and STAT_WAIT (Invar-EMB
+Interface, section 3.6) to release 1.0 by a functional ECO on its routed
+database. The logic added is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Unit
+     - Flops
+     - Function
+   * - ``emb_back``
+     - 3
+     - Read-request stall, scatter-add stall and staging stall, each
+       registered beside its source
+   * - ``emb_control``
+     - 85
+     - Held, finish and wait delayed to line up, period and wait counters,
+       published period, wait and batch number
+   * - ``emb_status_xfer``
+     - 96
+     - 48 more bits of the held word (core) and of its copy (fabric)
+   * - ``emb_ahb_slave``
+     - 32
+     - STAT_WAIT capture, and two more words in the read-data mux
+
+The counters run two cycles behind the events, because each stall is
+registered beside its source to keep the west ready inputs (555 ps of input
+budget) to one flop. The batch number is published with the counts, so a
+status copy is coherent even in the two cycles in which STAT_BATCH has
+counted a batch that the counts do not yet describe. The counts are 16 bits
+wide, so that a saturation test fits a short simulation, and a saturated
+period means a batch over 18 times the period of section 11.1.
+
+The ECO keeps release 1.0's RTL, bench, test cases and scripts. The RTL and
+bench changes are patches that make applies to a copy. The patched RTL is
+synthesized with release 1.0's script, and the registers whose next state
+differs from release 1.0's netlist are found by proof (only
+``u_ahb_slave.ahb_hrdata`` besides the new ones). Their input cones are
+copied into the routed database, the old read-data logic is swept, and the
+new cells are placed with every start cell locked. The new flops are swapped
+to scan flops and stitched into the chains next to flops of their own clock,
+and hang on existing clock leaves. Repair touches only the changed paths,
+and the router keeps the wires of every untouched net. Run r16 gives the
+figures.

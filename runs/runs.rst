@@ -243,3 +243,23 @@ reports them. Area is the standard-cell area.
      - 0 router violations; drc check passes (deck on 90 of 450 windows)
      - 13,328
      - r14_release_1_0.rst
+   * - r15
+     - 41c7a9e
+     - release 1.0 rebuilt to GDS, sign-off
+     - +5.2 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 13,327.6
+     - r15_release_1_0_rebuild.rst
+   * - r16
+     - b4fddc8
+     - release 1.1 ECO to GDS, sign-off with --record
+     - +5.1 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 13,482
+     - r16_status_eco.rst

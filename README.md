@@ -12,6 +12,50 @@ edge. The core runs at 900 MHz on `clk_core`, and a 32-bit AHB-Lite slave on
 
 ![Routed layout of invar_emb, M3 to M7 over the macro outlines](runs/layout.png)
 
+## Release 1.1
+
+Release 1.1 adds two read-only status registers, STAT_PERIOD and STAT_WAIT,
+which give the period of the last finished batch and the cycles of it in
+which the memory network held the block back (Invar-EMB Interface, section
+3.6). It is a functional ECO on release 1.0's routed database: release 1.0's
+RTL, testbench, test cases and flow stay as they are, and the RTL and bench
+changes are patches in eco/ that make applies to a copy under
+build/invar_emb_eco/src. The ECO is built by `make status-eco` (steps
+`status-eco-src`, `-synth`, `-patch`, `-place`, `-scan`, `-clock`,
+`-repair`, `-global-route`, `-route`, `-slew-swap`, then fill and GDS) on
+build/invar_emb/8_final.odb, and signed off by
+`signoff run signoff/invar_emb_eco.toml`, whose frozen table starts from
+release 1.0's database. `make signoff-eco` builds release 1.0, then the ECO,
+signs off both and runs the own checks on the ECO database.
+
+**Release 1.1 is not signed off.** Run r16 built the ECO on release 1.0's
+database (run r15, which reproduced release 1.0 with SIGNOFF PASS) and its
+sign-off with `--record` gave SIGNOFF FAIL with 27 checks passed and two
+failed: one clock pin of a new `clk_fabric` flop at 64.5 ps of slew against
+60, and three of the ECO's own goals (two start cells moved by repair, and
+setup and hold 0.014 ps and 0.075 ps below release 1.0's on release 1.0's own
+worst paths). Each stands in signoff/pending with its cause, after one
+attempt. The release pair on a clean clone (`make signoff-eco RELEASE=1`)
+has not run. Figures are from run r16 at commit b4fddc8.
+
+| Target | Limit | Measured, release 1.1 | Run |
+|---|---|---|---|
+| Setup at SS, every mode | slack at least 0; goal +5.2 ps | +5.149 ps, goal missed (release 1.0 path, slice 4 rounding) | sign-off `slack`, `goals`, r16 |
+| Hold at FF, every mode | slack at least 0; goal +1.4 ps | +1.282 ps, goal missed (release 1.0 path into the register file of slice 7) | sign-off `slack`, `goals`, r16 |
+| Clock-pin slew at TT | 60 ps | 64.5 ps at `u_status_xfer.fabric_status[97]_reg`, not met | sign-off `clocks`, r16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, after one LVT swap of a new counter flop | sign-off `electrical`, r16 |
+| Frozen start | ports, pins, pin order, outline, placement, M8 and M9 unchanged | met, with the 134 swept cells and 2 resized cells excepted | sign-off `frozen`, r16 |
+| Start cells moved | 0 | 2 (resized by repair), not met | sign-off `goals`, r16 |
+| Cells added | at most 1,500 | 1,126 (216 flops); 134 removed, 6 resized | sign-off `frozen`, `goals`, r16 |
+| Equivalence to the resynthesized netlist and the patched RTL | proved | `equiv` and `rtl` pass | sign-off, r16 |
+| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | 12 runs pass on RTL and netlists; lines 100%, branches 99.8%; mutants 28 of 30 and 19 of 20 | sign-off, r16 |
+| Routing, DRC, LVS | clean | 0 violations, 721.8 mm of wire, 2,232 nets rerouted; DRC and LVS pass | sign-off, r16 |
+| SLVT instances | 0 | 0; LVT 5,269 (5.4%), RVT 92,731 | `make status-eco-vt`, r16 |
+| Scan | 8 chains balanced to one flop | 8 chains of 1,922, shift simulation passes | `make status-eco-scan-sim`, r16 |
+| Batch period, drain latency | 4,000 cycles; at most 7, equal | 3,628 cycles; 6 and 6 | sign-off `goals`, r16 |
+| Static IR drop, power | 2%; recorded | 1.54%; 153.4 mW (macros counted twice, as in release 1.0) | sign-off `ir`, `power`, r16 |
+| ECO detailed route | recorded | 41 min 22 s at eight threads, peak 37.0 GB | r16 |
+
 ## Release 1.0
 
 Release 1.0 is commit 2332393. On a clean clone of it with an empty build
@@ -87,6 +131,16 @@ SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
 every own check passes on both.
 
 Open, each with its run record:
+
+* Release 1.1 misses four items of its sign-off (run r16, listed in
+  signoff/pending): the clock-pin slew of one new `clk_fabric` flop, two
+  start cells moved by repair, and setup and hold a fraction of a ps below
+  release 1.0's. Its release pair on a clean clone, its hand-off views and
+  several own checks on its database (views check, clock, exception and
+  hold reports) have not run.
+* The ECO bench checks STAT_WAIT exactly only where the staging condition
+  cannot hold, since no port shows it, and by bounds that rest on the
+  bench's own allowances elsewhere (Invar-EMB Design Review, section 5).
 
 * The detailed route needs 36.3 GB at eight threads against the aim of
   under 24 GB. The memory rises in the first fifth of the first pass, is
