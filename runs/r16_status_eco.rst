@@ -228,3 +228,12 @@ release 1.0 build (1 h 45 min in run r15 with other work beside it), the ECO
 (about 1 h 10 min) and both sign-offs, and did not fit in the time left.
 The views of release 1.1 (``make status-eco-views``) and the checks that
 need them were not run on the ECO database.
+
+9. CI
+=====
+
+``.ci/run`` on a clean clone of commit b4fddc8 with an empty HOME passed,
+7 passed and 0 failed: the release's sign-off on the sources (285 s) and the
+flow to global placement (585 s) side by side, the sign-off on the patched
+sources of release 1.1 (273 s, lock, design, bench, mutants and coverage)
+beside the flow, then the early sign-off (325 s), about 16 minutes in all.
