@@ -21,9 +21,9 @@ gds   = "build/invar_emb_eco/8_final.gds"
 start  = "build/invar_emb/8_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
-reason = "release 1.1 adds two status registers to the signed-off release 1.0 by a functional ECO on its routed database; the cells excepted are the old read-data logic of ahb_hrdata, which the patch leaves without loads and sweeps (reports/2_patch.txt of the ECO), and two start cells that repair resized on changed nets and legalization moved (reports/6_repair.txt)"
+reason = "release 1.1 adds two status registers to the signed-off release 1.0 by a functional ECO on its routed database; the cells excepted are the old read-data logic of ahb_hrdata, which the patch leaves without loads and sweeps (reports/2_patch.txt of the ECO)"
 
-# Swept read-data cells, then the two resized cells
+# Swept read-data cells
 except = ['place4345', 'place4346', 'place4347', 'place4348', 'place4349',
           'place4350', 'place4351', 'place4352', 'place4353', 'place4354',
           'place4448', 'place4449', 'place4450', 'place4451', 'place4452',
@@ -132,8 +132,7 @@ except = ['place4345', 'place4346', 'place4347', 'place4348', 'place4349',
           'u_ahb_slave.ahb_hrdata\[9\]_reg_D_2',
           'u_ahb_slave.ahb_hrdata\[9\]_reg_D_22',
           'u_ahb_slave.ahb_hrdata\[9\]_reg_D_23',
-          'u_ahb_slave.request_size\[1\]_reg_QN_10',
-          'place8273', 'u_status_xfer.u_acknowledge_sync.stage2_reg_QN_3']
+          'u_ahb_slave.request_size\[1\]_reg_QN_10']
 
 # ------------------------------------------------------------------
 # Targets of the ECO

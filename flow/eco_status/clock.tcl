@@ -90,13 +90,26 @@ dict for {name entry} $fanout {
     dict set room $name [expr {$leaf_limit($clock) - $count}]
 }
 
+# The clk_fabric tree is small: 16 leaves of about 8 registers under
+# four branch nets. Run r16 hung its 80 new flops on those leaves, and
+# one leaf's edge reached 64.5 ps at a register's clock pin, over the
+# 60 ps limit. So the new clk_fabric flops get leaves of their own (see
+# New clk_fabric leaves below) and only the new clk_core flops take
+# existing leaves here.
+set own_leaf_clocks {clk_fabric}
+
 set candidate_leaves 16
 set choices {}
+set own_leaf_flops {}
 foreach inst $new_flops {
     set clock_net [[$inst findITerm CLK] getNet]
     set domain    [expr {$clock_net eq "NULL" ? "" : [clock_port $clock_net]}]
     if {$domain ni $clocks} {
         error "clock: new flop [$inst getName] is clocked from '$domain'"
+    }
+    if {$domain in $own_leaf_clocks} {
+        lappend own_leaf_flops [list $inst $domain $clock_net]
+        continue
     }
     lassign [location $inst] x y
     set near {}
@@ -127,6 +140,83 @@ foreach inst $new_flops {
     dict incr room $chosen -1
     set candidates([$inst getName]) $ranked
     dict set choices [$inst getName] [list $inst $domain $chosen $clock_net]
+}
+
+# ------------------------------------------------------------------
+# New clk_fabric leaves: plan
+# ------------------------------------------------------------------
+
+# Each new flop of an own-leaf clock belongs to the branch net above the
+# leaf of its nearest release register. A branch's new flops are halved
+# across the longer side of their box until no part holds more than
+# the limit, and each part gets a leaf buffer of the master
+# that drives the branch's leaves, on the branch net, at the part's
+# centre. A part may hold as many registers as the tree builder gave a
+# leaf of the same clock. The release's leaves keep their loads, and
+# each branch net takes one buffer input more for each part.
+
+proc branch_of {leaf_net} {
+    set driver [[driver_of $leaf_net] getInst]
+    set input  [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "clock: leaf driver [$driver getName] has no input net"
+    }
+    list [$input getNet] [master_of $driver]
+}
+
+proc split_part {insts limit} {
+    if {[llength $insts] <= $limit} {
+        return [list $insts]
+    }
+    set xs [lmap inst $insts { lindex [location $inst] 0 }]
+    set ys [lmap inst $insts { lindex [location $inst] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed  [lmap inst $insts { list [lindex [location $inst] $axis] [$inst getName] $inst }]
+    set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
+    set half   [expr {[llength $sorted] / 2}]
+    concat [split_part [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_part [lrange $sorted $half end] $limit]
+}
+
+set branch_flops  {}
+set branch_master {}
+foreach entry $own_leaf_flops {
+    lassign $entry inst domain
+    lassign [location $inst] x y
+    set nearest ""
+    set nearest_span 0
+    foreach register [dict get $registers $domain] {
+        lassign $register register_x register_y net
+        set span [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$nearest eq "" || $span < $nearest_span} {
+            set nearest      $net
+            set nearest_span $span
+        }
+    }
+    if {$nearest eq ""} {
+        error "clock: no release register of $domain for [$inst getName]"
+    }
+    lassign [branch_of $nearest] branch master
+    dict lappend branch_flops [$branch getName] $inst
+    dict set branch_master [$branch getName] $master
+    dict set branch_limit [$branch getName] $leaf_limit($domain)
+}
+set branches [lsort [dict keys $branch_flops]]
+
+# Release registers on the leaves of those branches
+proc branch_sink_pins {branch_name} {
+    set pins {}
+    foreach iterm [[$::block findNet $branch_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pins {*}[sink_pins [$output getNet]]
+        }
+    }
+    return $pins
 }
 
 # ------------------------------------------------------------------
@@ -165,6 +255,13 @@ dict for {name choice} $choices {
         dict set left [$old_net getName] $old_net
     }
 }
+foreach entry $own_leaf_flops {
+    lassign $entry inst domain old_net
+    [$inst findITerm CLK] disconnect
+    if {$old_net ne "NULL"} {
+        dict set left [$old_net getName] $old_net
+    }
+}
 dict for {name net} $left {
     estimate $net
 }
@@ -185,6 +282,19 @@ foreach leaf [dict keys $leaves_seen] {
 sta::delays_invalid
 foreach leaf [dict keys $leaves_seen] {
     foreach pin [sink_pins [$block findNet $leaf]] {
+        foreach corner {slow fast} {
+            set before($pin,$corner) [clock_arrival $pin $corner]
+        }
+    }
+}
+
+# The branch nets of the new leaves likewise
+foreach branch_name $branches {
+    estimate [$block findNet $branch_name]
+}
+sta::delays_invalid
+foreach branch_name $branches {
+    foreach pin [branch_sink_pins $branch_name] {
         foreach corner {slow fast} {
             set before($pin,$corner) [clock_arrival $pin $corner]
         }
@@ -289,6 +399,67 @@ for {set round 0} {$round < 12} {incr round} {
 }
 sta::delays_invalid
 
+# ------------------------------------------------------------------
+# New clk_fabric leaves: build
+# ------------------------------------------------------------------
+
+set own_leaves  {}
+set part_index  0
+foreach branch_name $branches {
+    set branch [$block findNet $branch_name]
+    set master [[ord::get_db] findMaster [dict get $branch_master $branch_name]]
+    foreach part [split_part [dict get $branch_flops $branch_name] [dict get $branch_limit $branch_name]] {
+        set buffer [odb::dbInst_create $block $master eco_clkbuf_fabric_$part_index]
+        set net    [odb::dbNet_create $block eco_clknet_fabric_$part_index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm Y] connect $net
+        set xs {}
+        set ys {}
+        foreach inst $part {
+            [$inst findITerm CLK] connect $net
+            lassign [location $inst] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend own_leaves [list [$buffer getName] [$net getName] $branch_name [llength $part]]
+        incr part_index
+    }
+}
+global_connect
+set own_fillers_removed [expr {[llength $own_leaves] ? [legalize_new_cells $start] : 0}]
+
+foreach entry $own_leaves {
+    lassign $entry buffer_name net_name branch_name
+    estimate [$block findNet $net_name]
+    estimate [$block findNet $branch_name]
+}
+sta::delays_invalid
+
+# Largest change at a release register under the branches, and the
+# distance of each new leaf buffer from its part's centre after
+# legalization
+set own_shift_max 0.0
+set own_shift_pin ""
+foreach branch_name $branches {
+    foreach pin [branch_sink_pins $branch_name] {
+        foreach corner {slow fast} {
+            lassign $before($pin,$corner) early_before late_before
+            lassign [clock_arrival $pin $corner] early late
+            foreach shift [list [expr {$early - $early_before}] [expr {$late - $late_before}]] {
+                if {abs($shift) > abs($own_shift_max)} {
+                    set own_shift_max $shift
+                    set own_shift_pin "$pin ($corner)"
+                }
+            }
+        }
+    }
+}
+
 # The nets that the flops left must be the release's again, or empty
 # new nets, which are removed
 set start_pins_now [net_pins_of $block]
@@ -362,6 +533,11 @@ foreach clock $clocks {
 }
 puts $report [format "%-36s %8.1f" "largest shift at a release register" $shift_max]
 puts $report "  at $shift_pin"
+puts $report [format "%-36s %8d" "new flops on new leaves" [llength $own_leaf_flops]]
+puts $report [format "%-36s %8d" "new leaf buffers" [llength $own_leaves]]
+puts $report [format "%-36s %8d" "fillers removed for them" $own_fillers_removed]
+puts $report [format "%-36s %8.1f" "largest shift under their branches" $own_shift_max]
+puts $report "  at $own_shift_pin"
 puts $report ""
 puts $report "Clock arrival in ps, min / mean / max over the registers of each kind,"
 puts $report "early and late, with the release's extracted parasitics on untouched"
@@ -398,6 +574,34 @@ dict for {name choice} $choices {
         $leaf [expr {[dict get $candidates($name) $leaf] / double($dbu)}] {*}$arrival($pin,slow) {*}$arrival($pin,fast)]
 }
 puts $report ""
+puts $report [format "%-24s %-24s %-28s %6s %8s" "new leaf buffer" net branch flops "from um"]
+foreach entry $own_leaves {
+    lassign $entry buffer_name net_name branch_name count
+    set buffer [$block findInst $buffer_name]
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [location [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    lassign [location $buffer] buffer_x buffer_y
+    set span [expr {(abs($buffer_x - [tcl::mathop::+ {*}$xs] / double([llength $xs]))
+                     + abs($buffer_y - [tcl::mathop::+ {*}$ys] / double([llength $ys]))) / $dbu}]
+    puts $report [format "%-24s %-24s %-28s %6d %8.1f" $buffer_name $net_name $branch_name $count $span]
+}
+puts $report ""
+puts $report [format "%-52s %-10s %-24s %17s %17s" "new flop on a new leaf" clock leaf "SS early/late" "FF early/late"]
+foreach entry $own_leaf_flops {
+    lassign $entry inst domain
+    set clock_pin [$inst findITerm CLK]
+    set pin [string map {\\ {}} [pin_name $clock_pin]]
+    puts $report [format "%-52s %-10s %-24s %8.1f %8.1f %8.1f %8.1f" [$inst getName] $domain \
+        [[$clock_pin getNet] getName] {*}$arrival($pin,slow) {*}$arrival($pin,fast)]
+}
+puts $report ""
 puts $report [format "%-40s %8s %8s %12s" leaf release new "shift (ps)"]
 foreach entry [lsort -real -decreasing -index 3 $leaf_shifts] {
     puts $report [format "%-40s %8d %8d %12.1f" {*}$entry]
@@ -405,4 +609,5 @@ foreach entry [lsort -real -decreasing -index 3 $leaf_shifts] {
 close $report
 
 write_db $eco_dir/5_clock.odb
-puts "clock: [dict size $choices] new flops on [llength $touched] leaves, largest shift at a release register $shift_max ps"
+puts "clock: [dict size $choices] new flops on [llength $touched] leaves, largest shift at a release register $shift_max ps;\
+ [llength $own_leaf_flops] on [llength $own_leaves] new leaves, largest shift under their branches $own_shift_max ps"

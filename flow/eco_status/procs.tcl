@@ -171,7 +171,8 @@ proc start_net_pins {} {
 # fillers within twice its width of each free cell, in its row and the
 # rows either side, are taken out first. Where the placer still cannot
 # place a cell, the window around it grows fourfold and the placer runs
-# again, up to three times. The final step fills the gaps. Returns the
+# again, up to three times. The final step fills the gaps. Cells named
+# in keep are locked as well. Returns the
 # number of fillers removed.
 proc fillers_near {cells fillers tile scale} {
     set found {}
@@ -201,16 +202,20 @@ proc fillers_near {cells fillers tile scale} {
     return $found
 }
 
-proc legalize_new_cells {start} {
+proc legalize_new_cells {start {keep {}}} {
     set block  [ord::get_db_block]
     set locked {}
     set free   {}
+    set kept   {}
+    foreach name $keep {
+        dict set kept $name 1
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} {
             continue
         }
-        if {[[$inst getMaster] isFiller]
+        if {[[$inst getMaster] isFiller] || [dict exists $kept $name]
             || ([dict exists $start $name] && [lindex [dict get $start $name] 0] eq [master_of $inst])} {
             lappend locked $inst
         } else {

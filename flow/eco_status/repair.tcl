@@ -155,11 +155,100 @@ proc design_is_routed {args} {
     return 0
 }
 
-# The margins are the release's global-route ones, so that a changed
-# path ends with room for what routing takes.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
+# No start cell may move. A start cell that the repair resizes stays at
+# its own origin where its new master fits there over fillers only:
+# those fillers are taken out and the cell is locked with the other
+# start cells. One that does not fit takes its release master back, and
+# the repair runs again, three rounds at most; a cell that the last
+# round resizes and that does not fit keeps its release master. Run r16
+# let two resized start cells move (0.6 and 0.8 um), which the ECO's
+# targets do not allow.
+proc start_resized_cells {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start $name] && [lindex [dict get $::start $name] 0] ne [master_of $inst]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Returns the cells of the list whose box at their own origin overlaps
+# only fillers or nothing and lies in the core, with the fillers that
+# they overlap: {cells fillers}
+proc fitting_in_place {cells} {
+    set core [$::block getCoreArea]
+    set boxes {}
+    set blocked {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        dict set boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+            dict set blocked [$inst getName] 1
+        }
+    }
+    set fillers {}
+    foreach other [$::block getInsts] {
+        set other_box [$other getBBox]
+        set other_name [$other getName]
+        dict for {name box} $boxes {
+            lassign $box x_low y_low x_high y_high
+            if {$other_name eq $name || [$other_box xMin] >= $x_high || [$other_box xMax] <= $x_low
+                || [$other_box yMin] >= $y_high || [$other_box yMax] <= $y_low} {
+                continue
+            }
+            if {[[$other getMaster] isFiller]} {
+                dict set fillers $other_name $other
+            } else {
+                dict set blocked $name 1
+            }
+        }
+    }
+    set fitting [lmap inst $cells { expr {[dict exists $blocked [$inst getName]] ? [continue] : $inst} }]
+    list $fitting $fillers
+}
+
+set kept_in_place {}
+set destroyed     {}
+set reverted      {}
+set fillers_under 0
+for {set round 1} {$round <= 3} {incr round} {
+    # The margins are the release's global-route ones, so that a
+    # changed path ends with room for what routing takes.
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
+
+    set resized [lmap inst [start_resized_cells] {
+        expr {[dict exists $kept_in_place [$inst getName]] ? [continue] : $inst}
+    }]
+    lassign [fitting_in_place $resized] fitting fillers
+    # Fillers are held during the repair, so a filler loses its flag
+    # and its place in the held list before it goes.
+    dict for {name filler} $fillers {
+        dict set destroyed $filler 1
+        $filler setDoNotTouch 0
+        odb::dbInst_destroy $filler
+        incr fillers_under
+    }
+    if {[dict size $fillers]} {
+        set held_cells [lmap inst $held_cells { expr {[dict exists $destroyed $inst] ? [continue] : $inst} }]
+    }
+    foreach inst $fitting {
+        dict set kept_in_place [$inst getName] [master_of $inst]
+    }
+    set misfits [lmap inst $resized { expr {$inst in $fitting ? [continue] : $inst} }]
+    foreach inst $misfits {
+        set name [$inst getName]
+        lappend reverted "$name [master_of $inst] round $round"
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $start $name] 0]]
+    }
+    puts "repair: round $round, [llength $fitting] resized start cells kept in place, [llength $misfits] taken back"
+    if {![llength $misfits]} {
+        break
+    }
+}
 
 rename design_is_routed ""
 rename design_is_routed_saved design_is_routed
@@ -173,17 +262,61 @@ foreach inst $held_cells {
 }
 
 # ------------------------------------------------------------------
+# Hold guard
+# ------------------------------------------------------------------
+
+# Release 1.0's worst hold at FF is +1.357 ps, on slice 7's register
+# file written from grad_data, and two more of those paths lie within
+# 1 ps of it. The ECO's detailed route moves wires of untouched nets
+# beside the changed ones, the clock trunk among them: in run r16 that
+# took 0.075 ps from each of these paths, and the block's worst hold
+# fell below release 1.0's. Every release endpoint whose FF hold slack
+# is here below hold_guard_ps gets one buffer in front of it, so that
+# the block's worst hold ends at least at release 1.0's. Those paths
+# have over 260 ps of setup slack at SS.
+set hold_guard_ps     2.4
+set hold_guard_master BUFx2_ASAP7_75t_R
+set hold_guards       {}
+# An edit frees the path ends that find_timing_paths returned, so their
+# endpoints and slacks are read first.
+set guard_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_guard_ps \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+        lappend guard_ends [list [get_full_name $pin] [get_full_name [get_cells -of_objects $pin]] \
+                                 [get_property $path slack]]
+    }
+}
+foreach end $guard_ends {
+    lassign $end pin_name inst_name slack
+    set pin [get_pins $pin_name]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || ![dict exists $start [$inst getName]]} {
+        continue
+    }
+    set index [llength $hold_guards]
+    set net   [get_nets -of_objects $pin]
+    lassign [location $inst] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $hold_guard_master -net $net -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_guard_$index -net_name eco_hold_guard_net_$index
+    lappend hold_guards [list $pin_name $slack]
+}
+global_connect
+
+# ------------------------------------------------------------------
 # Legalize
 # ------------------------------------------------------------------
 
-set fillers_removed [legalize_new_cells $start]
-# Only a start cell that the repair resized may move
+set fillers_removed [legalize_new_cells $start [dict keys $kept_in_place]]
 set moved [moved_start_cells $start]
-set moved_unsized [lmap name $moved {
-    expr {[lindex [dict get $start $name] 0] eq [master_of [$block findInst $name]] ? $name : [continue]}
-}]
-if {[llength $moved_unsized]} {
-    error "repair: [llength $moved_unsized] start cells moved, first [lindex $moved_unsized 0]"
+if {[llength $moved]} {
+    error "repair: [llength $moved] start cells moved, first [lindex $moved 0]"
 }
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -248,8 +381,12 @@ puts $report [format "%-36s %8d" "cells added" [tcl::mathop::+ 0 {*}[dict values
 puts $report [format "%-36s %8d" "cells resized" [tcl::mathop::+ 0 {*}[dict values $resized]]]
 puts $report [format "%-36s %8d" "  of which start cells" [llength $start_resized]]
 puts $report [format "%-36s %8d" "start cells free to change" [dict size $touched_cells]]
-puts $report [format "%-36s %8d" "start cells moved (resized)" [llength $moved]]
+puts $report [format "%-36s %8d" "start cells moved" [llength $moved]]
+puts $report [format "%-36s %8d" "resized start cells kept in place" [dict size $kept_in_place]]
+puts $report [format "%-36s %8d" "resizes taken back (no room)" [llength $reverted]]
+puts $report [format "%-36s %8d" "fillers under resized start cells" $fillers_under]
 puts $report [format "%-36s %8d" "fillers removed for room" $fillers_removed]
+puts $report [format "%-36s %8d" "hold guard buffers" [llength $hold_guards]]
 puts $report ""
 puts $report "Slack in ps. Release is its ECO report on the flow's extraction. Before"
 puts $report "and after are this step's, with the release's extraction on untouched"
@@ -284,6 +421,14 @@ dict for {master count} $resized {
 puts $report "start cells resized (name, before, after)"
 foreach entry $start_resized {
     puts $report "  $entry"
+}
+puts $report "resizes taken back (name, master the repair chose, round)"
+foreach entry $reverted {
+    puts $report "  $entry"
+}
+puts $report "hold guard at $hold_guard_ps ps (endpoint, FF hold slack before in ps)"
+foreach entry $hold_guards {
+    puts $report [format "  %-72s %8.3f" {*}$entry]
 }
 close $report
 
