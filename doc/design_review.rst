@@ -744,7 +744,8 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
      - medium
      - Each stall has its own flop beside its source, and a second stage ORs
        them, with held and finish delayed to match.
-     - The ECO's sign-off timing (run r16).
+     - The ECO's sign-off timing (runs r16 and r17; in run r17 setup
+       +13.5 ps at SS and hold +2.7 ps at FF in the flow's own timing).
    * - 29
      - A core reset of three cycles just after a status capture: a read in the
        first cycle after the reset returns the figures from before it, and
@@ -765,8 +766,8 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
        balanced to one flop, and has its own sign-off configuration with a
        frozen table.
      - ECO scan step: eight chains of 1,922 flops with one lockup latch; scan
-       shift simulation on the ECO netlist (run r16); sign-off ``frozen`` and
-       the rest of the ECO configuration (run r16).
+       shift simulation on the ECO netlist (runs r16 and r17); sign-off
+       ``frozen`` and the rest of the ECO configuration (runs r16 and r17).
    * - 31
      - A sketch of the additions mapped to 928 cells before repair, more than
        a few hundred, near the limit of 1,500 that the change set.
@@ -774,7 +775,8 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
      - The capture stays, because the two registers must be coherent without
        a retry. The measured count is in the ECO's run record.
      - ECO patch report: 1,024 cells added (216 flops) and 134 removed, then
-       102 by repair (run r16).
+       102 by repair (run r16); in run r17 1,024, then 7 clock leaf buffers
+       and 98 by repair and hold guard.
    * - 32
      - ``east_pool_last`` and ``east_pool_avail`` are not gated by the reset
        at the port, so in the cycle from edge e0 + 1 to e0 + 2 of a core reset

@@ -1668,7 +1668,17 @@ differs from release 1.0's netlist are found by proof (only
 ``u_ahb_slave.ahb_hrdata`` besides the new ones). Their input cones are
 copied into the routed database, the old read-data logic is swept, and the
 new cells are placed with every start cell locked. The new flops are swapped
-to scan flops and stitched into the chains next to flops of their own clock,
-and hang on existing clock leaves. Repair touches only the changed paths,
-and the router keeps the wires of every untouched net. Run r16 gives the
-figures.
+to scan flops and stitched into the chains next to flops of their own clock.
+The new ``clk_core`` flops hang on existing clock leaves; the new
+``clk_fabric`` flops get leaf buffers of their own on the branch nets of
+that small tree, since on its leaves they slowed a clock edge past the
+limit (run r16). Repair touches only the changed paths, and a start cell
+that it resizes stays where it is or keeps its release master. Only the
+nets whose pins changed lose their wires, but the detailed router, in
+clearing its violations, reroutes some untouched nets beside them as well,
+the ``clk_core`` trunk among them (about 670 nets in run r16). That moved
+release 1.0's closest setup and hold paths by a fraction of a ps, so the
+ECO guards them, 1 ps above its goals of +1.4 ps and +5.2 ps: a delay
+buffer before each release endpoint under 2.4 ps of hold at FF, and an LVT
+swap on the slowest RVT gate of each path under 6.2 ps of setup at SS,
+found on the routed wires. Runs r16 and r17 give the figures.

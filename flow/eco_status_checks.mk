@@ -12,7 +12,7 @@
         status-eco-four-state status-eco-test-four-state status-eco-floorplan \
         status-eco-clock-report status-eco-path-report status-eco-exception-report \
         status-eco-test-exception-report status-eco-hold-report status-eco-prove-mutants \
-        status-eco-slack signoff-eco
+        status-eco-slack status-eco-layout-image signoff-eco
 
 ECO_CHECK_BUILD    ?= build/invar_emb_eco
 ECO_CHECK_SOURCE   ?= $(ECO_CHECK_BUILD)/src
@@ -253,6 +253,10 @@ status-eco-prove-mutants:
 # The ECO keeps release 1.0's floorplan, so the starting utilization is
 # judged on the release's floorplan database. Outline, macros, pins,
 # layers, routed wires and chains are judged on the ECO's final one.
+# Routed layout picture of release 1.1, as layout-image draws release 1.0's
+status-eco-layout-image: $(ECO_CHECK_BUILD)/8_final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $< runs/layout_eco.png
+
 status-eco-floorplan:
 	@test -f $(ECO_CHECK_START)/3_1_floorplan.odb || { echo "no $(ECO_CHECK_START)/3_1_floorplan.odb"; exit 1; }
 	@test -f $(ECO_CHECK_BUILD)/8_final.odb || { echo "no $(ECO_CHECK_BUILD)/8_final.odb"; exit 1; }

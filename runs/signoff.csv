@@ -23,17 +23,17 @@ invar_emb_eco,bench_batch_cycles,3628
 invar_emb_eco,bench_drain_latency_max,6
 invar_emb_eco,bench_drain_latency_min,6
 invar_emb_eco,bench_sort_lanes,4
-invar_emb_eco,cell_area_um2,13481.6
+invar_emb_eco,cell_area_um2,13482.7
 invar_emb_eco,core_area_um2,41264.9
 invar_emb_eco,die_area_um2,42515.3
 invar_emb_eco,drain_latency_spread,0
 invar_emb_eco,excepted_endpoints,7061
 invar_emb_eco,exceptions,18
-invar_emb_eco,hold_slack_ns,0.001282
+invar_emb_eco,hold_slack_ns,0.00273
 invar_emb_eco,max_delays_ns,13.611
 invar_emb_eco,period_ns,1.111
-invar_emb_eco,power_mw,153.384
-invar_emb_eco,setup_slack_ns,0.005149
+invar_emb_eco,power_mw,153.392
+invar_emb_eco,setup_slack_ns,0.013514
 invar_emb_eco,synth_cells,92366
 invar_emb_eco,timed_endpoints,66265
-invar_emb_eco,wire_length_um,721821
+invar_emb_eco,wire_length_um,721488
