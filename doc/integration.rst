@@ -52,6 +52,9 @@ run r13).
 
 Taps and fill are not in the netlist and are not counted.
 
+Release 1.1, which adds two status registers by an ECO on this database,
+is described in section 9.3 with its own figures (run r17).
+
 2 Clocks
 ========
 
@@ -913,3 +916,61 @@ means.
   other parts of the clock path. The chip's flat hold run should include
   the block's internal paths, and a miss there is fixed with hold buffers
   inside the block by an ECO of the block.
+
+9.3 Release 1.1
+---------------
+
+Release 1.1 adds the STAT_PERIOD and STAT_WAIT registers (Invar-EMB
+Interface, section 3.6; software sequence in section 4.5 here) by a
+functional ECO on release 1.0's routed database. Its ports, pins, pin order,
+outline and the placement of every release 1.0 cell are unchanged, except
+the 134 cells of the old AHB read-data logic, which the ECO removes; the
+supply straps on M8 and M9 are unchanged too (sign-off ``frozen``, run r17).
+A chip that placed and routed release 1.0 takes release 1.1 without
+change to its floorplan or its routes.
+
+``make status-eco-views`` writes the same set of views as section 9.1 from
+the ECO's database into ``build/invar_emb_eco/views``, one corner a session,
+and ``make status-eco-check-views`` checks them as ``make check-views`` does
+release 1.0's. On run r17 the views were within 0.0001 ps of the block's own
+timing and the damaged-view test refused all three views. The Vt split of
+the ECO netlist (``invar_emb_vt.txt``, run r17):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Flavour
+     - Instances
+     - Share
+     - Area (um2)
+   * - LVT
+     - 5,281
+     - 5.4%
+     - 707.0
+   * - RVT
+     - 92,722
+     - 94.6%
+     - 12,775.7
+   * - SLVT
+     - 0
+     - 0.0%
+     - 0.0
+   * - Macros
+     - 16
+     -
+     - 8,870.6
+
+The clock trees keep their structure. The new ``clk_core`` flops hang on
+existing leaves, and the new ``clk_fabric`` flops on seven new leaf buffers
+under the four branch nets of that tree. Late clock arrival at the
+registers, min / mean / max in ps on the flow's extraction (run r17):
+``clk_core`` at SS 339.2 / 360.6 / 398.5 for release 1.0's registers and
+341.8 / 353.0 / 378.0 for the new ones, at FF 203.6 / 218.9 / 254.2 and
+205.3 / 213.1 / 230.8; ``clk_fabric`` at SS 203.7 / 216.7 / 233.2 and
+209.6 / 216.8 / 227.7, at FF 115.5 / 128.1 / 147.7 and 132.0 / 136.5 /
+144.9. The block's worst setup at SS is +13.5 ps and its worst hold at FF
++2.7 ps (sign-off, run r17), both above release 1.0's +5.2 ps and +1.4 ps,
+so the margin that section 9.2 asks the chip to keep for flat timing is no
+smaller than in release 1.0. The limits of section 9.2 hold for these
+views as well.

@@ -75,6 +75,12 @@ the chain boundaries so that all eight chains have 1,922 flops.
 3. Routing
 ==========
 
+Correction, from run r17: the route step destroyed only the wires of the
+nets whose pins changed (1,560), but the router rerouted some untouched nets
+beside them as well, the ``clk_core`` trunk among them; sign-off counted
+2,232 nets rerouted (runs/r17_status_eco_fixes.rst, section 2). The sentence
+that follows, as first written, is wrong on that point.
+
 The router kept the wires of every untouched net, but its passes still walk
 the whole block, so it took 41 min 22 s (2,762 s for the step) and peaked at
 37.0 GB, as much as a full route of the block. No net stopped with

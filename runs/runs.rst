@@ -263,3 +263,23 @@ reports them. Area is the standard-cell area.
      - 0
      - 13,482
      - r16_status_eco.rst
+   * - r17
+     - ba0cc16 (release 1.0), 2a2aa34 (ECO), clean clone
+     - release 1.1 ECO to GDS on a rebuilt release 1.0, sign-off with --record
+     - +13.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 13,482.7
+     - r17_status_eco_fixes.rst
+   * - r18
+     - 04b6c0a, the clone of r17 (stages up to date)
+     - release pair of release 1.1: ECO sign-off with --release and release 1.0's sign-off, own checks: SIGNOFF PASS both
+     - +13.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 13,482.7
+     - r18_release_1_1.rst

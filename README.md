@@ -26,35 +26,56 @@ build/invar_emb_eco/src. The ECO is built by `make status-eco` (steps
 build/invar_emb/8_final.odb, and signed off by
 `signoff run signoff/invar_emb_eco.toml`, whose frozen table starts from
 release 1.0's database. `make signoff-eco` builds release 1.0, then the ECO,
-signs off both and runs the own checks on the ECO database.
+signs off both and runs the own checks on the ECO database
+(`RECORD=1` or `RELEASE=1` as for `make signoff`, never both). Release 1.0
+alone is still built and signed off by `make signoff`. `make
+status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
 
-**Release 1.1 is not signed off.** Run r16 built the ECO on release 1.0's
-database (run r15, which reproduced release 1.0 with SIGNOFF PASS) and its
-sign-off with `--record` gave SIGNOFF FAIL with 27 checks passed and two
-failed: one clock pin of a new `clk_fabric` flop at 64.5 ps of slew against
-60, and three of the ECO's own goals (two start cells moved by repair, and
-setup and hold 0.014 ps and 0.075 ps below release 1.0's on release 1.0's own
-worst paths). Each stands in signoff/pending with its cause, after one
-attempt. The release pair on a clean clone (`make signoff-eco RELEASE=1`)
-has not run. Figures are from run r16 at commit b4fddc8.
+**Release 1.1 is signed off, with one step of the release procedure
+short.** Run r17 rebuilt release 1.0 on a clean clone (its database byte
+for byte that of the release), built the ECO on it, and its sign-off with
+`--record` passed every check; its verdict was FAIL only because run r16's
+five rows still stood in signoff/pending, which were then removed. Run r18,
+`make signoff-eco RELEASE=1` at commit 04b6c0a in that clone, gave
+**SIGNOFF PASS** for release 1.1 with `--release` (30 passed, frozen and
+record included) and SIGNOFF PASS (29 passed, its figures those of its record) for release 1.0, and every own check
+passed on the ECO database. The short step: run r18 signed off the
+databases that run r17 had built in the same clone from the same build
+inputs at the two commits before, so make found every stage up to date; the
+whole rebuild from an empty folder at the record's commit was not run
+(runs/r18_release_1_1.rst, section 1).
+
+![Routed layout of release 1.1, M3 to M7 over the macro outlines](runs/layout_eco.png)
+
+The ECO's clock step hangs the 136 new `clk_core` flops on existing leaves
+and gives the 80 new `clk_fabric` flops seven leaf buffers of their own.
+Repair touches only the changed paths and resizes a start cell only where
+it fits in place. Because the detailed router also reroutes some untouched
+nets beside the changed ones, the clock trunk among them, the ECO guards
+release 1.0's closest paths: a delay buffer before each release endpoint
+under 2.4 ps of hold at FF, and an LVT swap on each path under 6.2 ps of
+setup at SS (Invar-EMB Specification, section 13; run r17, section 2).
+
+Figures from run r17 (the ECO built on a clean clone, commit 2a2aa34, and
+its sign-off with `--record`) unless named otherwise:
 
 | Target | Limit | Measured, release 1.1 | Run |
 |---|---|---|---|
-| Setup at SS, every mode | slack at least 0; goal +5.2 ps | +5.149 ps, goal missed (release 1.0 path, slice 4 rounding) | sign-off `slack`, `goals`, r16 |
-| Hold at FF, every mode | slack at least 0; goal +1.4 ps | +1.282 ps, goal missed (release 1.0 path into the register file of slice 7) | sign-off `slack`, `goals`, r16 |
-| Clock-pin slew at TT | 60 ps | 64.5 ps at `u_status_xfer.fabric_status[97]_reg`, not met | sign-off `clocks`, r16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, after one LVT swap of a new counter flop | sign-off `electrical`, r16 |
-| Frozen start | ports, pins, pin order, outline, placement, M8 and M9 unchanged | met, with the 134 swept cells and 2 resized cells excepted | sign-off `frozen`, r16 |
-| Start cells moved | 0 | 2 (resized by repair), not met | sign-off `goals`, r16 |
-| Cells added | at most 1,500 | 1,126 (216 flops); 134 removed, 6 resized | sign-off `frozen`, `goals`, r16 |
-| Equivalence to the resynthesized netlist and the patched RTL | proved | `equiv` and `rtl` pass | sign-off, r16 |
-| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | 12 runs pass on RTL and netlists; lines 100%, branches 99.8%; mutants 28 of 30 and 19 of 20 | sign-off, r16 |
-| Routing, DRC, LVS | clean | 0 violations, 721.8 mm of wire, 2,232 nets rerouted; DRC and LVS pass | sign-off, r16 |
-| SLVT instances | 0 | 0; LVT 5,269 (5.4%), RVT 92,731 | `make status-eco-vt`, r16 |
-| Scan | 8 chains balanced to one flop | 8 chains of 1,922, shift simulation passes | `make status-eco-scan-sim`, r16 |
-| Batch period, drain latency | 4,000 cycles; at most 7, equal | 3,628 cycles; 6 and 6 | sign-off `goals`, r16 |
-| Static IR drop, power | 2%; recorded | 1.54%; 153.4 mW (macros counted twice, as in release 1.0) | sign-off `ir`, `power`, r16 |
-| ECO detailed route | recorded | 41 min 22 s at eight threads, peak 37.0 GB | r16 |
+| Setup at SS, every mode | slack at least 0; goal +5.2 ps (release 1.0) | +13.514 ps | sign-off `slack`, `goals`, r17 |
+| Hold at FF, every mode | slack at least 0; goal +1.4 ps (release 1.0) | +2.730 ps | sign-off `slack`, `goals`, r17 |
+| Clock-pin slew at TT | 60 ps | met; own clock report: worst 29.6 ps at a new `clk_fabric` flop | sign-off `clocks`, `make status-eco-clock-report`, r17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, no swap needed | sign-off `electrical`, r17 |
+| Frozen start | ports, pins, pin order, outline, placement, M8 and M9 unchanged | met, with the 134 swept read-data cells excepted | sign-off `frozen`, r17 |
+| Start cells moved | 0 | 0 (2 resized in place, 4 resizes taken back) | sign-off `goals`, r17 |
+| Cells added | at most 1,500 | 1,129 (216 flops, 7 clock leaf buffers, 3 hold guards); 134 removed, 3 resized | sign-off `frozen`, `goals`, r17 |
+| Equivalence to the resynthesized netlist and the patched RTL | proved | `equiv` and `rtl` pass | sign-off, r17 |
+| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | pass; survivors 15, 17 and 102 (release 1.0's 14, 17 and 101) | sign-off, r17 |
+| Routing, DRC, LVS | clean | 0 violations, 721.5 mm of wire, 2,205 nets rerouted; DRC and LVS pass | sign-off, r17 |
+| SLVT instances | 0 | 0; LVT 5,281 (5.4%), RVT 92,722 | `make status-eco-vt`, r17 |
+| Scan | 8 chains balanced to one flop | 8 chains of 1,922, shift simulation passes | `make status-eco-scan-sim`, r17 |
+| Batch period, drain latency | 4,000 cycles; at most 7, equal | 3,628 cycles; 6 and 6 | sign-off `goals`, r17 |
+| Static IR drop, power | 2%; recorded | 1.54%; 153.4 mW (macros counted twice, as in release 1.0) | sign-off `ir`, `power`, r17 |
+| ECO build | recorded | 1 h 2 min at eight threads, detailed route 39 min 27 s, peak 35.4 GB | r17 |
 
 ## Release 1.0
 
@@ -128,16 +149,21 @@ clock-gate scheduling, global and detailed routing, a timing and slew ECO by
 Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
 frozen with its outline. `make signoff` from an empty build folder gives
 SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
-every own check passes on both.
+every own check passes on both. Release 1.1's ECO (`make status-eco`) on
+that database gives SIGNOFF PASS with `--release` (run r18, built in run
+r17), with every own check passing on its database.
 
 Open, each with its run record:
 
-* Release 1.1 misses four items of its sign-off (run r16, listed in
-  signoff/pending): the clock-pin slew of one new `clk_fabric` flop, two
-  start cells moved by repair, and setup and hold a fraction of a ps below
-  release 1.0's. Its release pair on a clean clone, its hand-off views and
-  several own checks on its database (views check, clock, exception and
-  hold reports) have not run.
+* Release 1.1's release run (r18) signed off databases that run r17 had
+  built in the same clone at the two commits before the record's, with
+  the same build inputs; the rebuild from an empty folder at the record's
+  commit itself has not run (about 2 h 35 min of build here).
+* The ECO's detailed router reroutes untouched nets beside the changed
+  ones (2,205 nets rerouted for 1,536 changed in run r17), the clock trunk
+  among them, so release paths move by a fraction of a ps. The ECO guards
+  the paths within 1 ps of its slack goals; keeping every untouched wire
+  would need the routed nets held as fixed shapes, which was not tried.
 * The ECO bench checks STAT_WAIT exactly only where the staging condition
   cannot hold, since no port shows it, and by bounds that rest on the
   bench's own allowances elsewhere (Invar-EMB Design Review, section 5).
