@@ -104,3 +104,11 @@ Its figures equal release 1.0's record: setup +5.163 ps, hold +1.357 ps,
 91,332 synthesized cells, 704.1 mm of wire, 153.09 mW, batch 3,628
 cycles, drain latency 6 and 6. The script ended with ``21 passed, 0
 failed`` after 3,497 s.
+
+5. CI
+=====
+
+``.ci/run`` on a fresh clone of commit dedc6d2 (this record's first
+commit), with an empty HOME, ended with ``7 passed, 0 failed`` after 860 s,
+the sign-off of release 1.1's patched sources (``lock,design,bench,mutants``
+of the ECO configuration, 270 s) among its steps.
