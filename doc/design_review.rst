@@ -785,11 +785,23 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
      - No change to release 1.0's logic. The interface states the cycle, and
        that ``east_pool_last`` counts only with ``east_pool_valid``, which is
        low.
-     - Found by reading the RTL; no run reaches it.
+     - ``core_reset``: a core reset with beat 127 of a drain due in its
+       first cycle, and one while ``east_pool_avail`` is high with a strobe
+       held. The bench checks the links low from edge e0 + 1, both flags low
+       from e0 + 2 to the end of the reset, and ``east_pool_last`` counted
+       only with ``east_pool_valid``. In the first reset ``east_pool_last``
+       rose without valid in the cycle from e0 + 1, the cycle that beat 127
+       would have taken.
    * - 33
      - A second master reads STAT_PERIOD between another master's reads of
        STAT_PERIOD and STAT_WAIT and replaces the capture.
      - low
      - Both registers carry the batch field. The integration notes' sequence
        compares the two and reads again when they differ.
-     - Not tested. The bench has one AHB master.
+     - ``memory_wait``: the bench's one AHB port plays two masters, whose
+       transfers an interconnect serializes at the slave. Master B reads
+       STAT_PERIOD between master A's reads after a later batch has
+       finished, A's STAT_WAIT carries B's batch, and A's pair read again
+       is coherent and equal to the bench's exact period and wait. The
+       in-turn orders of the Invar-EMB Interface, section 4, are read on
+       one copy, across a refresh and across a finish.
