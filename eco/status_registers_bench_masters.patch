@@ -130,7 +130,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
  
          // idle, with the synchronizer bypassed
          wait_settled();
-@@ -2417,12 +2470,131 @@
+@@ -2417,12 +2470,132 @@
          stat_wait_read(ahb_q_rdata[5], "STAT_WAIT after a refresh");
          stat_read_pair("after batch 10");
  
@@ -158,7 +158,8 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
 +    task automatic master_read(input string master, input logic [11:0] addr, output logic [31:0] word);
 +        realtime earliest;
 +        string   what;
-+        what = $sformatf("master %s, %s", master, addr == REG_STAT_PERIOD ? "STAT_PERIOD" : "STAT_WAIT");
++        if (addr == REG_STAT_PERIOD) what = {"master ", master, ", STAT_PERIOD"};
++        else what = {"master ", master, ", STAT_WAIT"};
 +        earliest = $realtime;
 +        ahb_read(addr, word);
 +        if (addr == REG_STAT_PERIOD) stat_period_read(word, earliest, $realtime, what);
