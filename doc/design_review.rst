@@ -784,7 +784,9 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
      - low
      - No change to release 1.0's logic. The interface states the cycle, and
        that ``east_pool_last`` counts only with ``east_pool_valid``, which is
-       low.
+       low. Its first wording, that the flags keep their values in that
+       cycle, was wrong and is corrected: they show what the drain registered
+       at edge e0 + 1.
      - ``core_reset``: a core reset with beat 127 of a drain due in its
        first cycle, and one while ``east_pool_avail`` is high with a strobe
        held. The bench checks the links low from edge e0 + 1, both flags low

@@ -756,8 +756,8 @@ While the core reset is in force, the ports behave as listed below.
    * - ``east_pool_valid``
      - Low. A drain in progress stops.
    * - ``east_pool_last``, ``east_pool_avail``
-     - Low from edge e0 + 2, as their values before the reset in the cycle
-       before that (see below)
+     - Low from edge e0 + 2. In the cycle before that they show what the
+       drain registered at edge e0 + 1 (see below)
    * - Address, tag and data outputs
      - Undefined while their valid is low
    * - ``west_rrsp`` beats, ``east_drain_strobe``
@@ -781,10 +781,11 @@ values from before the reset or zeros. Zeros are shown from at most 32
 domain and keeps its value until the next STAT_PERIOD read.
 
 ``east_pool_last`` and ``east_pool_avail`` are registers that take their reset
-value at edge e0 + 2 and are not gated by the reset at the port, so in the
-cycle from e0 + 1 to e0 + 2 they may keep the values they had. The tensor core
-reads ``east_pool_last`` only with ``east_pool_valid``, which is low in that
-cycle.
+value at edge e0 + 2 and are not gated by the reset at the port. In the cycle
+from e0 + 1 to e0 + 2 they show the value that the drain registered at edge
+e0 + 1, as it would without the reset, so ``east_pool_last`` rises there when
+the last beat of a drain was due in that cycle. The tensor core reads
+``east_pool_last`` only with ``east_pool_valid``, which is low in that cycle.
 
 After the reset ends, the ports behave as follows:
 
