@@ -1,18 +1,19 @@
 diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
 --- a/tb/invar_emb_tb.sv
 +++ b/tb/invar_emb_tb.sv
-@@ -451,6 +451,10 @@
+@@ -451,6 +451,11 @@
      longint  read_hold_until    = 0;
      int      reset_release      = RESET_RELEASE;
      int      reset_assert       = RESET_ASSERT;
 +    logic    reset_first        = 1'b0;
 +    int      reset_pool_beats   = -1;
 +    logic    reset_avail_before = 1'b0;
++    logic    reset_strobe_early = 1'b0;
 +    int      reset_last_held    = 0;
  
      // figures
      int      latency_min_seen   = 1 << 30;
-@@ -1114,6 +1118,7 @@
+@@ -1114,6 +1119,7 @@
      int          stat_matched       = 0;
      int          stat_exact         = 0;
      int          stat_polled        = -1;
@@ -20,7 +21,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
  
      function automatic longint sat16(input longint value);
          return value > STAT_MAX ? STAT_MAX : value;
-@@ -1456,13 +1461,33 @@
+@@ -1456,13 +1462,34 @@
          stat_finish_now = 1'b0;
  
          if (core_in_reset && cycle >= reset_fall + reset_assert) begin
@@ -46,6 +47,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
 +                               east_pool_valid));
 +            reset_pool_beats   = pool_active ? pool_index : -1;
 +            reset_avail_before = avail_prev;
++            reset_strobe_early = strobe_held && strobe_cycle < avail_cycle;
 +            if (east_pool_last) reset_last_held++;
 +        end
 +
@@ -58,7 +60,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
          advance_head();
  
          // ------------------------------------------------ ID link
-@@ -1589,7 +1614,7 @@
+@@ -1589,7 +1616,7 @@
          end
  
          // ------------------------------------------------ availability
@@ -67,7 +69,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
              if (east_pool_avail && !avail_prev) begin
                  if (!(head_forward() && batch_ids_done[head] && batch_rows_done[head] == batch_unique[head]
                        && !pool_active && avail_cycle < 0))
-@@ -1609,7 +1634,7 @@
+@@ -1609,7 +1636,7 @@
          avail_prev = east_pool_avail;
  
          // ------------------------------------------------ pooled output
@@ -76,7 +78,7 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
              if (!pool_active && strobe_held && avail_cycle >= 0 && head_forward() && !east_pool_valid
                  && cycle >= (strobe_cycle > avail_cycle ? strobe_cycle : avail_cycle) + DRAIN_LATENCY)
                  fail($sformatf("batch %0d: no pooled beat %0d cycles after strobe (%0d) and avail (%0d)", head,
-@@ -2065,14 +2090,31 @@
+@@ -2065,14 +2092,31 @@
          id_limit = n_batches;
      endtask
  
@@ -110,27 +112,65 @@ diff -u a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
          core_reset_request = length;
          while (!core_in_reset) @(negedge clk_core);
          batches_at_reset = expect_batches;
-@@ -2132,7 +2174,18 @@
+@@ -2115,9 +2159,13 @@
+     endtask
+ 
+     // The first reset waits long before the re-arm, to hold the senders off.
+-    // The others re-arm at once, so that a short batch reaches translation
+-    // inside the read hold.
++    // The others re-arm at once, so that after the resets in batches 5 and 8
++    // a short batch reaches translation inside the read hold. The resets in
++    // the drain and at east_pool_avail come before the one in batch 8, so
++    // that batches 9 to 11 still finish after the last reset in traffic.
+     task automatic scenario_core_reset();
++        int reads_before;
++        int exact_before;
+         strobe_mix = 1;
+         run_traffic();
+ 
+@@ -2128,14 +2176,39 @@
+ 
+         // during the scatter-adds of batch 5
+         while (!(batch_writes_seen[5] >= 100 || batch_finished[5])) core_cycles(1);
+-        core_reset_at(20, 9, 0);
++        core_reset_at(20, 7, 0);
++
++        // with the last pooled beat of batch 6 due in its first cycle
++        core_reset_at(30, 8, 0, RESET_AT_LAST_BEAT);
++        if (reset_pool_beats != 127)
++            fail($sformatf("core reset after %0d pooled beats of batch 6, not 127 (scenario)", reset_pool_beats));
++
++        // as the sums of batch 7 complete, with the strobe of the last release held
++        core_reset_at(30, 9, 0, RESET_AT_AVAIL);
++        if (!reset_avail_before || !reset_strobe_early)
++            fail($sformatf("east_pool_avail %b and a strobe held from before it rose %b as the core reset of batch 7 began (scenario)",
++                           reset_avail_before, reset_strobe_early));
++        $display("east_pool_last without valid in %0d first cycles of a core reset", reset_last_held);
  
          // during the gradients of batch 8
          while (!(batch_grads[8] >= 40 || batch_finished[8])) core_cycles(1);
--        core_reset_at(30, n_batches, 0);
-+        core_reset_at(30, 10, 0);
-+
-+        // with the last pooled beat of batch 9 due in its first cycle
-+        core_reset_at(30, 10, 0, RESET_AT_LAST_BEAT);
-+        if (reset_pool_beats != 127)
-+            fail($sformatf("core reset after %0d pooled beats of batch 9, not 127 (scenario)", reset_pool_beats));
-+
-+        // as the sums of batch 10 complete, with a strobe held from the last release
-+        id_limit = 11;
-+        core_reset_at(30, n_batches, 0, RESET_AT_AVAIL);
-+        if (!reset_avail_before) fail("east_pool_avail low as the core reset of batch 10 began (scenario)");
-+        $display("east_pool_last without valid in %0d first cycles of a core reset", reset_last_held);
+         core_reset_at(30, n_batches, 0);
++        reads_before = stat_reads;
++        exact_before = stat_exact;
  
-         // idle, with the synchronizer bypassed
+-        // idle, with the synchronizer bypassed
++        // batches 9 to 11, each read once it has finished, the last after its refresh
          wait_settled();
-@@ -2417,12 +2470,132 @@
++        while ($realtime < rec_shown[stat_rec - 1] + STAT_REFRESH_NS + 5.0) core_cycles(1);
++        stat_poll();
++        $display("after the core reset in batch 8: %0d batches finished, %0d status reads, %0d waits checked exactly",
++                 stat_epoch_count, stat_reads - reads_before, stat_exact - exact_before);
++        for (int b = 9; b < n_batches; b++)
++            if (!batch_finished[b]) fail($sformatf("batch %0d did not finish after the core reset in batch 8 (scenario)", b));
++        if (stat_epoch_count != n_batches - 9 || stat_reads - reads_before != stat_epoch_count)
++            fail($sformatf("%0d status reads for %0d batches finished after the core reset in batch 8 (scenario)",
++                           stat_reads - reads_before, stat_epoch_count));
++
++        // idle, with the synchronizer bypassed
+         core_reset_bypassed(20);
+     endtask
+ 
+@@ -2417,12 +2490,132 @@
          stat_wait_read(ahb_q_rdata[5], "STAT_WAIT after a refresh");
          stat_read_pair("after batch 10");
  
