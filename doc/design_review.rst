@@ -732,7 +732,7 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
      - The condition is written out as a signal expression, the request
        register free included. The bench checks STAT_WAIT exactly where the
        condition cannot hold and by bounds elsewhere.
-     - Every run: STAT_WAIT exactly where the staging condition cannot hold (53
+     - Every run: STAT_WAIT exactly where the staging condition cannot hold (55
        reads over the twelve runs), by bounds elsewhere; ``memory_wait`` long
        round trip reads 511 against bounds of 425 to 1,176. The bounds rest on
        allowances of the bench, not on figures of the interface.
@@ -787,13 +787,18 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
        low. Its first wording, that the flags keep their values in that
        cycle, was wrong and is corrected: they show what the drain registered
        at edge e0 + 1.
-     - ``core_reset``: a core reset with beat 127 of a drain due in its
-       first cycle, and one while ``east_pool_avail`` is high with a strobe
-       held. The bench checks the links low from edge e0 + 1, both flags low
-       from e0 + 2 to the end of the reset, and ``east_pool_last`` counted
-       only with ``east_pool_valid``. In the first reset ``east_pool_last``
-       rose without valid in the cycle from e0 + 1, the cycle that beat 127
-       would have taken.
+     - ``core_reset``: a core reset with beat 127 of forward batch 6's drain
+       due in its first cycle, and one in forward batch 7 while
+       ``east_pool_avail`` is high and a strobe, sent as the previous reset
+       ended, has been held since before the flag rose. The run fails if either
+       reset misses its point. Both come before the reset in the gradients of
+       batch 8, so batches 9 to 11 still finish after the last reset in
+       traffic, and STAT_PERIOD and STAT_WAIT are read for each of them
+       (finding 29). The bench checks the links low from edge e0 + 1, both
+       flags low from e0 + 2 to the end of the reset, and ``east_pool_last``
+       counted only with ``east_pool_valid``. In the first of the two resets
+       ``east_pool_last`` rose without valid in the cycle from e0 + 1, the
+       cycle that beat 127 would have taken.
    * - 33
      - A second master reads STAT_PERIOD between another master's reads of
        STAT_PERIOD and STAT_WAIT and replaces the capture.
