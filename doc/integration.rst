@@ -53,7 +53,8 @@ run r13).
 Taps and fill are not in the netlist and are not counted.
 
 Release 1.1, which adds two status registers by an ECO on this database,
-is described in section 9.3 with its own figures (run r17).
+is described in section 9.3 with its own figures (run r17, rebuilt with the
+same figures in run r19).
 
 2 Clocks
 ========

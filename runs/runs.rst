@@ -283,3 +283,23 @@ reports them. Area is the standard-cell area.
      - 0
      - 13,482.7
      - r18_release_1_1.rst
+   * - r19
+     - b4ab794, clean clone, empty build folder
+     - release run of release 1.1: release 1.0 and the ECO rebuilt by make, ECO sign-off with --release and release 1.0's sign-off, own checks: SIGNOFF PASS both
+     - +13.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 13,482.7
+     - r19_release_1_1_rebuild.rst
+   * - r20
+     - 27f7e88, the clone of r19 (netlists of r19)
+     - ECO bench with two masters and the pool flags in a core reset: lock, design, bench, gate-level bench, coverage and mutants pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,482.7
+     - r20_eco_bench_two_masters.rst

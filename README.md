@@ -31,21 +31,26 @@ signs off both and runs the own checks on the ECO database
 alone is still built and signed off by `make signoff`. `make
 status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
 
-**Release 1.1 is signed off, with one step of the release procedure
-short.** Run r17 rebuilt release 1.0 on a clean clone (its database byte
-for byte that of the release), built the ECO on it, and its sign-off with
-`--record` passed every check; its verdict was FAIL only because run r16's
-five rows still stood in signoff/pending, which were then removed. Run r18,
-`make signoff-eco RELEASE=1` at commit 04b6c0a in that clone, gave
-**SIGNOFF PASS** for release 1.1 with `--release` (30 passed, frozen and
-record included) and SIGNOFF PASS (29 passed, its figures those of its record) for release 1.0, and every own check
-passed on the ECO database. The short step: run r18 signed off the
-databases that run r17 had built in the same clone from the same build
-inputs at the two commits before, so make found every stage up to date; the
-whole rebuild from an empty folder at the record's commit was not run
-(runs/r18_release_1_1.rst, section 1).
+**Release 1.1 is signed off.** Run r17 built the ECO on a clean clone, and
+its sign-off with `--record` wrote the record. Run r19 is the release run: a
+fresh clone of commit b4ab794 with an empty build folder ran `make
+signoff-eco RELEASE=1` once, which rebuilt release 1.0 and the ECO on it
+with make and gave **SIGNOFF PASS** for release 1.1 with `--release`
+(30 passed, frozen and record included, nothing open) and SIGNOFF PASS (29
+passed) for release 1.0, whose figures equal its record, and every own
+check passed on the ECO database (21 passed, 0 failed, 3 h 45 min;
+runs/r19_release_1_1_rebuild.rst). Every figure of release 1.1 in run r19
+equals run r17's.
 
 ![Routed layout of release 1.1, M3 to M7 over the macro outlines](runs/layout_eco.png)
+
+After release 1.1, a third bench patch (commits ca4d3d5 to 27f7e88) adds two
+cases to the ECO bench that no run had reached: a second AHB master that
+reads STAT_PERIOD between another master's reads, in `memory_wait`, and the
+pool flags in the first cycles of a core reset, in `core_reset`. It changes
+the bench only. On run r19's netlists the sign-off's lock, design, bench,
+gate-level bench, coverage and mutant checks pass with it (run r20); the
+whole sign-off with `--release` was not run again on it.
 
 The ECO's clock step hangs the 136 new `clk_core` flops on existing leaves
 and gives the 80 new `clk_fabric` flops seven leaf buffers of their own.
@@ -150,20 +155,21 @@ Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
 frozen with its outline. `make signoff` from an empty build folder gives
 SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
 every own check passes on both. Release 1.1's ECO (`make status-eco`) on
-that database gives SIGNOFF PASS with `--release` (run r18, built in run
-r17), with every own check passing on its database.
+that database gives SIGNOFF PASS with `--release`, rebuilt from an empty
+build folder together with release 1.0 (run r19), with every own check
+passing on its database.
 
 Open, each with its run record:
 
-* Release 1.1's release run (r18) signed off databases that run r17 had
-  built in the same clone at the two commits before the record's, with
-  the same build inputs; the rebuild from an empty folder at the record's
-  commit itself has not run (about 2 h 35 min of build here).
 * The ECO's detailed router reroutes untouched nets beside the changed
   ones (2,205 nets rerouted for 1,536 changed in run r17), the clock trunk
   among them, so release paths move by a fraction of a ps. The ECO guards
   the paths within 1 ps of its slack goals; keeping every untouched wire
   would need the routed nets held as fixed shapes, which was not tried.
+* The ECO bench's two-master and pool-flag cases sit in existing runs,
+  since the sign-off command allows at most twelve: `memory_wait` now
+  sends its last three batches one at a time, and `core_reset` drains
+  four batches where it drained six (run r20).
 * The ECO bench checks STAT_WAIT exactly only where the staging condition
   cannot hold, since no port shows it, and by bounds that rest on the
   bench's own allowances elsewhere (Invar-EMB Design Review, section 5).
