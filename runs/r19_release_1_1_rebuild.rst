@@ -142,3 +142,11 @@ corner's delays nor the clock port's driver reach the fast Liberty model.
 The views check compared each corner's model with the block's own port
 timing and refused the three damaged views, the fast model given as the
 slow one among them.
+
+7. CI
+=====
+
+``.ci/run`` on a fresh clone of commit ab425e8 (this record's commit), with
+an empty HOME, ended with ``7 passed, 0 failed`` after 912 s. Its sign-off
+of release 1.1's patched sources (``lock,design,bench,mutants`` of the ECO
+configuration, 278 s) ran with the bench patch of run r20.
