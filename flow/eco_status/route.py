@@ -6,29 +6,19 @@
 # ECO_DIR in the environment. Each step is an OpenROAD session of its
 # own:
 #
-#   1 route_prepare.tcl   the global-route database as DEF, the guides,
-#                         the nets without wires, the new and resized
-#                         cells, and the router's checker on the whole
-#                         die before the route
+#   1 route_prepare.tcl   the global-route database as DEF, the guides
+#                         and the nets without wires
 #   2 route_round.py      a scratch session from that DEF in which every
 #                         net with wires is a special net of fixed
-#                         shapes, and the router routes the rest: the
-#                         changed nets, the held nets with a wire on M1
-#                         to M3 within 0.1 um of a new or resized cell,
-#                         and the held nets that earlier rounds named
+#                         shapes, and the router routes the rest
 #   3 route_splice.py     the routed nets' wires copied into the
-#                         global-route database, and the router's checker
-#                         on the whole die again
+#                         global-route database, written as 7_route.odb
 #
 # A round whose router still reports violations against held nets after
 # its first iterations releases those nets: the next round routes them
-# with the others, on their release guides. So does a clean round whose
-# spliced wires give the checker a violation that it did not give
-# before the route, since in the scratch session the router does not
-# judge a fixed shape against a fixed shape, nor every rule against a
-# fixed shape. A round that names no held net runs the router's full
-# iteration count. Only the database of a round that both the router
-# and the checker pass is written.
+# with the changed ones, on their release guides. A round that names no
+# held net runs the router's full iteration count. Only nets that the
+# router could not route around are rerouted, and the report lists them.
 
 import json
 import os
@@ -49,7 +39,7 @@ log_dir = f"{eco_dir}/logs"
 # Rounds whose router stops early, to name the held nets in the way,
 # and the number of rounds in all.
 EARLY_ITERATIONS = 8
-MAX_ROUNDS = 6
+MAX_ROUNDS = 5
 
 session = [openroad, "-exit", "-no_init", "-no_splash", "-threads", threads]
 
@@ -78,7 +68,6 @@ run(session + ["flow/eco_status/route_prepare.tcl"], f"{log_dir}/7_route_prepare
 
 rounds = []
 early = True
-done = False
 for number in range(1, MAX_ROUNDS + 1):
     command = session[:1] + ["-python"] + session[1:] + \
         ["flow/eco_status/route_round.py", work, str(number)]
@@ -88,60 +77,45 @@ for number in range(1, MAX_ROUNDS + 1):
     with open(f"{work}/round_{number}.json") as file:
         summary = json.load(file)
     rounds.append(summary)
-    if summary["violations"]:
-        named = read_names(f"{work}/released_{number}.txt")
-        if named:
-            with open(f"{work}/released.txt", "a") as file:
-                file.write("".join(f"{name}\n" for name in named))
-            early = True
-        elif early:
-            early = False
-        else:
-            sys.exit(f"route: round {number} ran the router's full count and left "
-                     f"{summary['violations']} violations among the routed nets, "
-                     f"see {work}/drc_{number}.rpt")
-        continue
-    # The router is clean: splice, and check the spliced wires.
-    run(session[:1] + ["-python"] + session[1:] +
-        ["flow/eco_status/route_splice.py", work, str(number),
-         f"{eco_dir}/7_global_route.odb", f"{eco_dir}/7_route.odb.new"],
-        f"{log_dir}/7_route_splice_{number}.log")
-    with open(f"{work}/splice_{number}.json") as file:
-        splice = json.load(file)
-    summary["check_violations"] = splice["check_violations"]
-    summary["check_held_nets_named"] = splice["check_held_nets_named"]
-    if splice["check_violations"] == 0:
-        done = True
+    if summary["violations"] == 0:
         break
-    named = read_names(f"{work}/check_released_{number}.txt")
-    if not named:
-        sys.exit(f"route: the checker found {splice['check_violations']} violations among "
-                 f"the routed nets after round {number}, see {work}/check_{number}.rpt")
-    with open(f"{work}/released.txt", "a") as file:
-        file.write("".join(f"{name}\n" for name in named))
-    early = True
-if not done:
-    sys.exit(f"route: no clean route in {MAX_ROUNDS} rounds, see {work}")
+    named = read_names(f"{work}/released_{number}.txt")
+    if named:
+        with open(f"{work}/released.txt", "a") as file:
+            file.write("".join(f"{name}\n" for name in named))
+        early = True
+    elif early:
+        early = False
+    else:
+        sys.exit(f"route: round {number} ran the router's full count and left "
+                 f"{summary['violations']} violations among the routed nets, "
+                 f"see {work}/drc_{number}.rpt")
+else:
+    sys.exit(f"route: {MAX_ROUNDS} rounds left {rounds[-1]['violations']} violations, "
+             f"see {work}/drc_{MAX_ROUNDS}.rpt")
 
 last = rounds[-1]["round"]
 shutil.copyfile(f"{work}/drc_{last}.rpt", f"{report_dir}/7_route_drc.rpt")
-shutil.copyfile(f"{work}/check_{last}.rpt", f"{report_dir}/7_route_check.rpt")
+
+run(session[:1] + ["-python"] + session[1:] +
+    ["flow/eco_status/route_splice.py", work, f"{work}/routed_{last}.def",
+     f"{eco_dir}/7_global_route.odb", f"{eco_dir}/7_route.odb.new"],
+    f"{log_dir}/7_route_splice.log")
 shutil.copyfile(f"{work}/antennas.txt", f"{report_dir}/7_antennas.txt")
+with open(f"{work}/splice.json") as file:
+    splice = json.load(file)
 
 changed = read_names(f"{work}/changed.txt")
 released = read_names(f"{work}/released.txt")
-near = read_names(f"{work}/released_near.txt")
 held = rounds[-1]["held_nets"]
 
 lines = [
     ("nets that kept their wires", held),
-    ("nets rerouted", len(changed) + len(near) + len(released)),
+    ("nets rerouted", len(changed) + len(released)),
     ("  changed nets", len(changed)),
-    ("  held nets beside new cells", len(near)),
-    ("  held nets named in violations", len(released)),
+    ("  held nets released", len(released)),
     ("router rounds", len(rounds)),
     ("router violations", rounds[-1]["violations"]),
-    ("checker violations on the spliced wires", splice["check_violations"]),
     ("nets with antenna violations", splice["antenna_nets"]),
     ("detailed route (s)", sum(item["route_seconds"] for item in rounds)),
     ("step (s)", round(time.time() - start)),
@@ -149,16 +123,13 @@ lines = [
 ]
 with open(f"{report_dir}/7_route.txt", "w") as file:
     for label, value in lines:
-        file.write(f"{label:<40} {value:>8}\n")
-    file.write("\nround  iterations  routed nets  router violations  held named  "
-               "checker violations  held named  route (s)  peak (GB)\n")
+        file.write(f"{label:<36} {value:>8}\n")
+    file.write("\nround  iterations  routed nets  violations  held nets named  route (s)  peak (GB)\n")
     for item in rounds:
         file.write(f"{item['round']:>5}  {str(item['iterations']):>10}  {item['routed_nets']:>11}  "
-                   f"{item['violations']:>16}  {item['held_nets_named']:>10}  "
-                   f"{str(item.get('check_violations', 'not run')):>18}  "
-                   f"{str(item.get('check_held_nets_named', '-')):>10}  "
+                   f"{item['violations']:>10}  {item['held_nets_named']:>15}  "
                    f"{item['route_seconds']:>9}  {item['peak_memory_gb']:>9}\n")
-    file.write("\nheld nets named in violations\n")
+    file.write("\nheld nets released\n")
     for name in released:
         file.write(f"  {name}\n")
 

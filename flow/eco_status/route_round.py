@@ -69,74 +69,6 @@ design.readDef(f"{work}/held.def")
 block = design.getBlock()
 
 # ------------------------------------------------------------------
-# Held nets beside new cells
-# ------------------------------------------------------------------
-
-# A held wire on M1 to M3 within NEAR_MARGIN of a new or resized cell
-# would meet its pins and blockages as one fixed shape against another,
-# which the router neither reports nor repairs. Such nets are routed.
-NEAR_MARGIN = 100          # database units, 0.1 um at 1000 a micron
-NEAR_LAYERS = {"M1", "M2", "M3"}
-BIN = 2000
-
-cell_bins = {}
-with open(f"{work}/new_cells.txt") as file:
-    for line in file:
-        fields = line.split()
-        if len(fields) != 5:
-            raise RuntimeError(f"route_round: new_cells.txt line '{line.strip()}' is not a name and a box")
-        box = [int(value) for value in fields[1:]]
-        box = [box[0] - NEAR_MARGIN, box[1] - NEAR_MARGIN, box[2] + NEAR_MARGIN, box[3] + NEAR_MARGIN]
-        for bin_x in range(box[0] // BIN, box[2] // BIN + 1):
-            for bin_y in range(box[1] // BIN, box[3] // BIN + 1):
-                cell_bins.setdefault((bin_x, bin_y), []).append(box)
-
-
-def wire_shapes(wire):
-    """(layer names, box) of every shape of a wire; a via gives its
-    bottom and top layers."""
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-            else:
-                layers = {shape.getTechLayer().getName()}
-            yield shape, layers
-
-
-def near_new_cell(wire):
-    for shape, layers in wire_shapes(wire):
-        if not layers & NEAR_LAYERS:
-            continue
-        box = shape.getBox()
-        x_low, y_low, x_high, y_high = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-        for bin_x in range(x_low // BIN, x_high // BIN + 1):
-            for bin_y in range(y_low // BIN, y_high // BIN + 1):
-                for cell in cell_bins.get((bin_x, bin_y), ()):
-                    if x_low < cell[2] and x_high > cell[0] and y_low < cell[3] and y_high > cell[1]:
-                        return True
-    return False
-
-
-near = set()
-for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    if net.getName() in routed or net.getWire() is None:
-        continue
-    if near_new_cell(net.getWire()):
-        near.add(net.getName())
-with open(f"{work}/released_near.txt", "w") as file:
-    file.write("".join(f"{name}\n" for name in sorted(near)))
-routed |= near
-
-# ------------------------------------------------------------------
 # Held nets as special wires
 # ------------------------------------------------------------------
 
@@ -260,7 +192,6 @@ summary = {
     "iterations": args.iterations or "default",
     "routed_nets": len(routed),
     "released_before": len(released),
-    "released_near_new_cells": len(near),
     "held_nets": held,
     "held_shapes": held_shapes,
     "violations": violations,

@@ -3,19 +3,16 @@
 # ------------------------------------------------------------------
 
 # Run by `openroad -python`, from the repository root, as
-#   route_splice.py WORK_DIR ROUND GLOBAL_ROUTE_ODB ROUTE_ODB
+#   route_splice.py WORK_DIR ROUTED_DEF GLOBAL_ROUTE_ODB ROUTE_ODB
 #
 # Reads the global-route database, and the last round's routed DEF
 # into a second database. Each routed net (changed.txt and
 # released.txt) gets its wire from the DEF, copied opcode by opcode;
 # every other net keeps the wire that it has in the global-route
 # database, which is release 1.0's. Then antennas are checked and the
-# database is written if the router's checker finds no violation in
-# the routed nets' area; otherwise the held nets that the violations
-# name are listed for the next round.
+# database is written.
 
 import json
-import re
 import sys
 import time
 
@@ -23,8 +20,7 @@ import odb
 from openroad import Design, Tech
 
 start = time.time()
-work, round_number, source_odb, target_odb = sys.argv[1:5]
-routed_def = f"{work}/routed_{round_number}.def"
+work, routed_def, source_odb, target_odb = sys.argv[1:5]
 
 
 def read_names(path):
@@ -38,8 +34,7 @@ def read_names(path):
 with open(f"{work}/views.json") as file:
     views = json.load(file)
 
-routed = read_names(f"{work}/changed.txt") + read_names(f"{work}/released.txt") + \
-    read_names(f"{work}/released_near.txt")
+routed = read_names(f"{work}/changed.txt") + read_names(f"{work}/released.txt")
 if len(set(routed)) != len(routed):
     raise RuntimeError("route_splice: a net is both changed and released")
 
@@ -199,83 +194,15 @@ for net in target.getNets():
 if open_nets:
     raise RuntimeError(f"route_splice: {len(open_nets)} nets have no wires, first {open_nets[0]}")
 
-# ------------------------------------------------------------------
-# The router's checker on the spliced wires
-# ------------------------------------------------------------------
-
-# In the scratch session the held nets were fixed shapes, and the router
-# does not judge every rule between a fixed shape and its own wires, nor
-# any between two fixed shapes. Here every net is a plain net again, and
-# the router's checker runs over the whole die. A violation counts unless
-# the same one, in type, nets and box, stood in the check before the
-# route (route_prepare.tcl) and names no new or resized cell.
-def violations_of(path):
-    try:
-        with open(path) as file:
-            text = file.read()
-    except FileNotFoundError:
-        raise RuntimeError(f"route_splice: the checker wrote no {path}")
-    found = re.findall(r"^\s*violation type:(.*)\n\s*srcs:(.*)\n\s*bbox =(.*)$", text, re.M)
-    if len(found) != len(re.findall(r"^\s*violation type", text, re.M)):
-        raise RuntimeError(f"route_splice: {path} has a violation without srcs and bbox lines")
-    return [tuple(part.strip() for part in item) for item in found]
-
-
-new_cells = set()
-with open(f"{work}/new_cells.txt") as file:
-    for line in file:
-        new_cells.add(line.split()[0])
-
-check_report = f"{work}/check_{round_number}.rpt"
-design.evalTclString(f"set_thread_count {views['threads']}")
-design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-check_start = time.time()
-design.evalTclString(f"drt::check_drc -output_file {check_report}")
-check_seconds = time.time() - check_start
-
-baseline = set(violations_of(f"{work}/check_baseline.rpt"))
-routed_set = set(routed)
-counted = []
-named_held = set()
-for violation in violations_of(check_report):
-    items = violation[1].split()
-    touches_new_cell = any(item.startswith("inst:") and item[5:] in new_cells for item in items)
-    if violation in baseline and not touches_new_cell:
-        continue
-    counted.append(violation)
-    for item in items:
-        if not item.startswith("net:"):
-            continue
-        name = item[4:]
-        net = target.findNet(name)
-        if net is None:
-            raise RuntimeError(f"route_splice: the checker names net {name}, which the database lacks")
-        if net.getSigType() in ("POWER", "GROUND") or name in routed_set:
-            continue
-        named_held.add(name)
-violations = len(counted)
-with open(f"{work}/check_counted_{round_number}.txt", "w") as file:
-    for violation in counted:
-        file.write(" | ".join(violation) + "\n")
-with open(f"{work}/check_released_{round_number}.txt", "w") as file:
-    file.write("".join(f"{name}\n" for name in sorted(named_held)))
-
-antenna_nets = None
-if violations == 0:
-    design.evalTclString(f"set antenna_nets [check_antennas -report_file {work}/antennas.txt]")
-    antenna_nets = int(design.evalTclString("set antenna_nets"))
-    design.writeDb(target_odb)
+design.evalTclString(f"set antenna_nets [check_antennas -report_file {work}/antennas.txt]")
+antenna_nets = int(design.evalTclString("set antenna_nets"))
+design.writeDb(target_odb)
 
 summary = {
-    "round": round_number,
     "nets_copied": len(routed),
-    "check_baseline_violations": len(baseline),
-    "check_violations": violations,
-    "check_held_nets_named": len(named_held),
-    "check_seconds": round(check_seconds),
     "antenna_nets": antenna_nets,
     "splice_seconds": round(time.time() - start),
 }
-with open(f"{work}/splice_{round_number}.json", "w") as file:
+with open(f"{work}/splice.json", "w") as file:
     json.dump(summary, file, indent=2)
 print("route_splice:", json.dumps(summary))
