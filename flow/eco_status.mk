@@ -239,16 +239,11 @@ status-eco-global-route: $(ECO)/7_global_route.odb
 ECO_HASHED_route   := $(ECO_START)
 ECO_SETTINGS_route := ECO_START=$(ECO_START)
 
-# The router's sessions are run one after another by route.py: every
-# net that keeps its wires is held as fixed shapes there.
-ECO_ROUTE_SCRIPTS := flow/eco_status/route.py flow/eco_status/route_prepare.tcl \
-                     flow/eco_status/route_round.py flow/eco_status/route_splice.py
-
-$(ECO_STAMP)/route.sha: $(ECO_ROUTE_SCRIPTS) $(ECO_PHYSICAL) $(ECO)/7_global_route.odb
+$(ECO_STAMP)/route.sha: flow/eco_status/route.tcl $(ECO_PHYSICAL) $(ECO)/7_global_route.odb
 
 $(ECO)/7_route.odb $(ECO_REPORT)/7_route.txt &: $(ECO_STAMP)/route.sha
 	@mkdir -p $(ECO_LOG)
-	@$(call run,$(ECO_START_RUN) OPENROAD=$(OPENROAD) THREADS=$(THREADS) $(PYTHON) flow/eco_status/route.py,$(ECO_LOG)/7_route.log)
+	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/route.tcl,$(ECO_LOG)/7_route.log)
 
 status-eco-route: $(ECO)/7_route.odb
 	@cat $(ECO_REPORT)/7_route.txt
