@@ -164,8 +164,13 @@ Open, each with its run record:
 * The ECO's detailed router reroutes untouched nets beside the changed
   ones (2,205 nets rerouted for 1,536 changed in run r17), the clock trunk
   among them, so release paths move by a fraction of a ps. The ECO guards
-  the paths within 1 ps of its slack goals; keeping every untouched wire
-  would need the routed nets held as fixed shapes, which was not tried.
+  the paths within 1 ps of its slack goals. Holding every untouched net
+  as fixed shapes while the changed nets are routed was tried in run r21:
+  it rerouted 1,590 nets at 18.3 GB, but failed sign-off's routing, DRC and
+  LVS (837 violations, 107 shorts, each against a held wire, which the
+  router does not judge against its own wires or a new cell's pins), and
+  its checked version ran out of memory. The flow keeps the release 1.1
+  route (runs/r21_eco_held_route.rst).
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
   sends its last three batches one at a time, and `core_reset` drains
