@@ -13,7 +13,8 @@ global-route database, every net that has wires becomes a special net whose
 shapes are its wires, so that the router keeps it fixed and routes only the
 nets without wires; the routed wires are then copied back into the
 database. Two versions were written and committed, and both were reverted
-when they had not given a clean database within the session:
+when they had not given a clean database within the session (a third is
+in section 3):
 
 * **A**, commit 4ca8d56: the route in rounds. A round whose router still
   reports violations against held nets after eight iterations releases
@@ -138,9 +139,17 @@ B added the two fixes that section 2 points to. Its preparation step found
 1,131 new or resized cells and began the router's checker on the whole die
 before the route; that session grew to 49.0 GB of resident memory and was
 killed by the kernel's out-of-memory killer (the machine has 48 GB), so no
-round ran. The checker over a part of the die took 22.7 GB (section 2);
-checking in windows, and judging only the windows round the routed nets,
-would avoid it but was not written.
+round ran. The checker over a part of the die took 22.7 GB (section 2).
+
+A third version, **C** (branch ``held-route``, commits 876e177 and
+770815e, not merged), ran the check before and after the route only over
+the box of the new and resized cells and of the cells on changed nets, 5 um
+wider. The changed nets include clock and scan nets whose cells lie all over
+the block, so that box came out as x = 0 to 291.6 um and y = 4.648 to
+145.8 um, nearly the whole die, and the session was killed again at 49.0 GB
+before any round. Checking in windows small enough for the machine, and
+judging only the windows that hold routed wires, would avoid it but was
+not written.
 
 4. Outcome
 ==========
@@ -149,7 +158,8 @@ Neither version gave a database that could be signed off, and the session
 could not hold another build, sign-off and release run, so main was put
 back to the release 1.1 route (commits 3a49171 and 05199c1). ``make
 status-eco`` on main builds release 1.1's database as in run r19. The
-scripts of A and B stay in the history at 4ca8d56 and 1c75cce.
+scripts of A and B stay in the history at 4ca8d56 and 1c75cce, and
+those of C on the branch ``held-route``.
 
 What a next attempt needs, from what this run read:
 

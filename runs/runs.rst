@@ -305,7 +305,7 @@ reports them. Area is the standard-cell area.
      - r20_eco_bench_two_masters.rst
    * - r21
      - 4ca8d56 and 1c75cce (both reverted), on r19's global route
-     - ECO route with untouched nets held as fixed shapes: A routed 1,590 nets, 0 router violations, 18.3 GB, then sign-off SIGNOFF FAIL (routing 837, DRC 133, LVS 107 shorts, all against held wires); B's whole-die check killed at 49.0 GB
+     - ECO route with untouched nets held as fixed shapes: A routed 1,590 nets, 0 router violations, 18.3 GB, then sign-off SIGNOFF FAIL (routing 837, DRC 133, LVS 107 shorts, all against held wires); B's whole-die check and C's boxed check (branch held-route) killed at 49.0 GB
      - +13.5 (sign-off, A)
      - 0
      - +2.8 (sign-off, A)

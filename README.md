@@ -169,7 +169,8 @@ Open, each with its run record:
   it rerouted 1,590 nets at 18.3 GB, but failed sign-off's routing, DRC and
   LVS (837 violations, 107 shorts, each against a held wire, which the
   router does not judge against its own wires or a new cell's pins), and
-  its checked version ran out of memory. The flow keeps the release 1.1
+  its two checked versions ran out of memory (49 GB) in the check before
+  the route. The flow keeps the release 1.1
   route (runs/r21_eco_held_route.rst).
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
