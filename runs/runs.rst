@@ -313,3 +313,23 @@ reports them. Area is the standard-cell area.
      - 837 (sign-off routing, A)
      - 13,482.7
      - r21_eco_held_route.rst
+   * - r22
+     - 29d7b1d and 2720db2 (branch held-route-v4), on r19's global route
+     - ECO route with untouched nets held, new cells' pin nets routed first and each spliced round checked in strips (version D): 4 rounds, 1,790 nets routed, 0 router violations, then 403 new checked violations naming 340 held nets; stopped. Version E, one round by hand: 139 router violations, 85 against its blockages
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 403 (own check of round 4)
+     - 13,482.7
+     - r22_eco_held_route_checked.rst
+   * - r23
+     - 0152045, build folder of r19 (databases of r19)
+     - release 1.1's ECO sign-off with --release on the commit with the two-master bench patch: SIGNOFF PASS, 30 passed
+     - +13.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 13,482.7
+     - r23_release_1_1_signoff_bench_patch.rst

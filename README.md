@@ -49,8 +49,14 @@ cases to the ECO bench that no run had reached: a second AHB master that
 reads STAT_PERIOD between another master's reads, in `memory_wait`, and the
 pool flags in the first cycles of a core reset, in `core_reset`. It changes
 the bench only. On run r19's netlists the sign-off's lock, design, bench,
-gate-level bench, coverage and mutant checks pass with it (run r20); the
-whole sign-off with `--release` was not run again on it.
+gate-level bench, coverage and mutant checks pass with it (run r20), and
+the whole ECO sign-off with `--release` gives **SIGNOFF PASS** (30 passed,
+nothing open) on commit 0152045 with run r19's databases, which that
+commit's flow builds unchanged (run r23). The databases were not rebuilt
+from an empty build folder for it; run r19 did that with the earlier
+bench. In run r23 the mutant check's proof of mutant 107 ran out of its
+time under the load of another session and counted it a survivor; run
+alone, the check proved it equivalent again.
 
 The ECO's clock step hangs the 136 new `clk_core` flops on existing leaves
 and gives the 80 new `clk_fabric` flops seven leaf buffers of their own.
@@ -170,8 +176,19 @@ Open, each with its run record:
   LVS (837 violations, 107 shorts, each against a held wire, which the
   router does not judge against its own wires or a new cell's pins), and
   its two checked versions ran out of memory (49 GB) in the check before
-  the route. The flow keeps the release 1.1
-  route (runs/r21_eco_held_route.rst).
+  the route (runs/r21_eco_held_route.rst). Run r22 routed the held nets
+  on new cells' pins from the start (232) and judged each spliced route
+  with the router's checker in strips (8.3 GB, under 3 minutes for the
+  die): after four rounds the router reported 0 violations, but the check
+  found 403 new ones, 388 of them corner spacings and end-of-line rules
+  between routed and held wires, which the router does not judge against
+  a fixed shape. Releasing the nets they name would already have made
+  2,130 rerouted nets against 2,205, and blockages that move the routed
+  net instead blocked pins and cost 19 minutes a round
+  (runs/r22_eco_held_route_checked.rst; scripts on the branch
+  `held-route-v4`). So on this block and router, holding untouched wires
+  keeps no more of them than the plain ECO route, and the flow keeps the
+  release 1.1 route.
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
   sends its last three batches one at a time, and `core_reset` drains
