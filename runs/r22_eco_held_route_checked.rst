@@ -165,7 +165,25 @@ only ways into some pins. Each further round would cost about 20 minutes,
 and with violations left against the blockages the rounds would not end,
 so E was not run from its start.
 
-4. Outcome
+4. A plain detailed route on D's spliced database
+=================================================
+
+The remaining idea was tried by hand: a plain
+``detailed_route`` (the release 1.1 route's command, eight threads, layers
+as there) on D's fourth spliced database, in which every net has ordinary
+wires and the checker had found 403 new violations. Its first pass over
+the die reported 548 violations, its second, 17 minutes later, 546, at
+35.3 GB (the router's own memory line); it was stopped in its third, as it was not converging at a
+quarter of an hour a pass.
+
+For scale, the nets whose routing in the DEF differs from the global-route
+database's (a count of this run's own, by comparing each net's ROUTED
+text): release 1.1's route of run r19, 2,072 (1,538 changed and 534
+untouched; sign-off's count, which compares the final database with
+release 1.0's, is 2,205); D's fourth round, 1,790 (1,538 and 252), before
+the 403 violations are mended.
+
+5. Outcome
 ==========
 
 Five versions of the held route have now been tried (A, B and C in run
@@ -175,10 +193,8 @@ held wires by the corner and end-of-line rules, so the nets that must move
 are found only by a check after the route, and the number of them is of
 the order of the nets that the plain ECO route moves. E's blockages, which
 make the routed net move instead, cost a full router pass a round and
-block pins. Main keeps the release 1.1 route. Still open to a next
-attempt, not tried: repairing the checked violations by a plain detailed
-route on the spliced database (whose memory is that of the release 1.1
-route, 36 GB), which would move the held nets beside each violation.
+block pins, and a plain detailed route over D's result did not reduce
+its violations (section 4). Main keeps the release 1.1 route.
 
 The strip check itself is cheap (8.3 GB, under 3 minutes for the die) and
 is on the branch with the route scripts; main does not use it.

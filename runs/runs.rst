@@ -315,7 +315,7 @@ reports them. Area is the standard-cell area.
      - r21_eco_held_route.rst
    * - r22
      - 29d7b1d and 2720db2 (branch held-route-v4), on r19's global route
-     - ECO route with untouched nets held, new cells' pin nets routed first and each spliced round checked in strips (version D): 4 rounds, 1,790 nets routed, 0 router violations, then 403 new checked violations naming 340 held nets; stopped. Version E, one round by hand: 139 router violations, 85 against its blockages
+     - ECO route with untouched nets held, new cells' pin nets routed first and each spliced round checked in strips (version D): 4 rounds, 1,790 nets routed, 0 router violations, then 403 new checked violations naming 340 held nets; stopped. Version E, one round by hand: 139 router violations, 85 against its blockages. Plain detailed route on D's result: 548, then 546 violations at 35.3 GB; stopped
      - not timed
      - not timed
      - not timed

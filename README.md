@@ -184,8 +184,9 @@ Open, each with its run record:
   between routed and held wires, which the router does not judge against
   a fixed shape. Releasing the nets they name would already have made
   2,130 rerouted nets against 2,205, and blockages that move the routed
-  net instead blocked pins and cost 19 minutes a round
-  (runs/r22_eco_held_route_checked.rst; scripts on the branch
+  net instead blocked pins and cost 19 minutes a round, and a plain
+  detailed route over the checked result did not converge (548, then 546
+  violations, at 35.3 GB) (runs/r22_eco_held_route_checked.rst; scripts on the branch
   `held-route-v4`). So on this block and router, holding untouched wires
   keeps no more of them than the plain ECO route, and the flow keeps the
   release 1.1 route.
