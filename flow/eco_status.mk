@@ -169,7 +169,8 @@ ECO_PHYSICAL   := flow/eco_status/procs.tcl $(FLOW_TCL)
 ECO_START_RUN   = ECO_START=$(ECO_START) ECO_DIR=$(ECO)
 ECO_PARASITICS := $(RESULT)/7_route_slow.spef $(RESULT)/7_route_fast.spef
 
-.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-global-route status-eco-route status-eco-slew-swap status-eco
+.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-global-route status-eco-route status-eco-slew-swap status-eco \
+        status-eco-route-keep
 
 ECO_HASHED_scan   := $(ECO_START) $(REPORT)/5_scan_chains.txt
 ECO_SETTINGS_scan := ECO_START=$(ECO_START)
@@ -301,6 +302,21 @@ $(ECO_REPORT)/%_vt.txt: $(ECO)/%.v
 
 ECO_VT_REPORTS := $(patsubst $(ECO)/%.v,$(ECO_REPORT)/%_vt.txt,$(ECO)/1_synth.v $(ECO_STAGE_NETLISTS) $(ECO)/8_final.v)
 
-status-eco: $(ECO)/8_final.gds $(ECO_VT_REPORTS)
+# Every signal net of the ECO's DEF against release 1.0's: removed,
+# new, pins changed, and among the untouched ones those whose routing
+# the ECO kept and those that the router rerouted.
+ECO_HASHED_route_keep := $(RESULT)/8_final.def
+
+$(ECO_STAMP)/route_keep.sha: scripts/route_keep_report.py $(ECO)/8_final.def
+
+$(ECO_REPORT)/8_route_keep.txt: $(ECO_STAMP)/route_keep.sha
+	@$(call run,$(PYTHON) scripts/route_keep_report.py $(RESULT)/8_final.def $(ECO)/8_final.def \
+	    --report $@,$(ECO_LOG)/8_route_keep.log)
+
+status-eco-route-keep: $(ECO_REPORT)/8_route_keep.txt
+	@sed -n '1,/^rerouted untouched nets by use/p' $<
+
+status-eco: $(ECO)/8_final.gds $(ECO_VT_REPORTS) $(ECO_REPORT)/8_route_keep.txt
+	@sed -n '4,15p' $(ECO_REPORT)/8_route_keep.txt
 	@cat $(ECO_REPORT)/8_final_vt.txt
 	@sed -n '1,/^capacitance/p' $(ECO_REPORT)/8_final_timing.txt

@@ -111,9 +111,13 @@ close $drc_file
 # Report
 # ------------------------------------------------------------------
 
+# The first two lines count what the step gave the router. The router
+# may reroute nets that it was given with their wires as well; the
+# report of status-eco (reports/8_route_keep.txt) counts those against
+# the release's DEF.
 set report [open $eco_report_dir/7_route.txt w]
-puts $report [format "%-36s %8d" "nets that kept their wires" [expr {[llength [signal_nets]] - [llength $rerouted]}]]
-puts $report [format "%-36s %8d" "nets rerouted" [llength [lsort -unique $rerouted]]]
+puts $report [format "%-36s %8d" "nets given to the router with wires" [expr {[llength [signal_nets]] - [llength $rerouted]}]]
+puts $report [format "%-36s %8d" "nets whose wires the step destroyed" [llength [lsort -unique $rerouted]]]
 puts $report [format "%-36s %8d" "  of which after DRT-1231" [llength $retried]]
 puts $report [format "%-36s %8d" "router runs" $attempt]
 puts $report [format "%-36s %8d" "router violations" $violations]
