@@ -930,6 +930,17 @@ supply straps on M8 and M9 are unchanged too (sign-off ``frozen``, run r17).
 A chip that placed and routed release 1.0 takes release 1.1 without
 change to its floorplan or its routes.
 
+Release 1.1 is not signed off. Inside the block, the ECO's detailed router
+rerouted 537 nets whose pins the ECO did not change, 134 of them clock
+nets with the ``clk_core`` and ``clk_fabric`` trunks, against the ECO's
+requirement that every such net keep release 1.0's wires; the sign-off's
+goal for it reads 2,205 nets rerouted against at most 1,669, and every
+other check of the sign-off passes (run r24). The views and the timing
+of this section are those of the rerouted database, so the chip times
+what the block holds; a chip that compares the block's wires with release
+1.0's sees those nets changed as well as the 1,669 that the ECO removes,
+adds or reconnects.
+
 ``make status-eco-views`` writes the same set of views as section 9.1 from
 the ECO's database into ``build/invar_emb_eco/views``, one corner a session,
 and ``make status-eco-check-views`` checks them as ``make check-views`` does

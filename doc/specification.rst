@@ -1676,9 +1676,13 @@ limit (run r16). Repair touches only the changed paths, and a start cell
 that it resizes stays where it is or keeps its release master. Only the
 nets whose pins changed lose their wires, but the detailed router, in
 clearing its violations, reroutes some untouched nets beside them as well,
-the ``clk_core`` trunk among them (about 670 nets in run r16). That moved
+the ``clk_core`` trunk among them (about 670 nets in run r16; 537, 134 of
+them clock nets, by the untouched-net report of run r24). That moved
 release 1.0's closest setup and hold paths by a fraction of a ps, so the
 ECO guards them, 1 ps above its goals of +1.4 ps and +5.2 ps: a delay
 buffer before each release endpoint under 2.4 ps of hold at FF, and an LVT
 swap on the slowest RVT gate of each path under 6.2 ps of setup at SS,
-found on the routed wires. Runs r16 and r17 give the figures.
+found on the routed wires. Runs r16 and r17 give the figures. Keeping
+every untouched net was a requirement of the ECO; it is not met, and
+release 1.1 is not signed off for that reason alone (sign-off goal
+``nets_rerouted``, run r24).

@@ -171,3 +171,7 @@ What a next attempt needs, from what this run read:
   for the machine;
 * the held route's memory (18.3 GB in A) is under the aim of 24 GB where
   the release 1.1 route is not (35.6 GB).
+
+Note of run r24: the branches ``held-route`` and ``held-route-v4`` named
+in this record did not reach the project's repository, so their commits
+cannot be checked out (run r24, section 3).

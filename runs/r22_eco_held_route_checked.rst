@@ -198,3 +198,7 @@ its violations (section 4). Main keeps the release 1.1 route.
 
 The strip check itself is cheap (8.3 GB, under 3 minutes for the die) and
 is on the branch with the route scripts; main does not use it.
+
+Note of run r24: the branches ``held-route`` and ``held-route-v4`` named
+in this record did not reach the project's repository, so their commits
+cannot be checked out (run r24, section 3).

@@ -333,3 +333,13 @@ reports them. Area is the standard-cell area.
      - 0
      - 13,482.7
      - r23_release_1_1_signoff_bench_patch.rst
+   * - r24
+     - 0b9cc4a, clean clone, empty build folder; configuration and pending list of the next commit
+     - release 1.0 and the ECO rebuilt by make (same final netlist as r19), untouched-net report, ECO sign-off with the goal nets_rerouted at most 1,669: SIGNOFF OPEN, 29 passed, goal read 2,205 (537 untouched nets rerouted)
+     - +13.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 13,482.7
+     - r24_eco_untouched_nets_goal.rst

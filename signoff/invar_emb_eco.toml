@@ -148,6 +148,14 @@ max    = 0
 figure = "cells_added"
 max    = 1500
 
+# Every net whose pins the ECO leaves as they were keeps release 1.0's
+# wires, so that only the nets that the ECO removes, adds or reconnects
+# are rerouted: 134 removed, 1,129 new and 406 with changed pins, 1,669
+# in all (make status-eco-route-keep, run r24).
+[[goal]]
+figure = "nets_rerouted"
+max    = 1669
+
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0052

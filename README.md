@@ -22,7 +22,8 @@ RTL, testbench, test cases and flow stay as they are, and the RTL and bench
 changes are patches in eco/ that make applies to a copy under
 build/invar_emb_eco/src. The ECO is built by `make status-eco` (steps
 `status-eco-src`, `-synth`, `-patch`, `-place`, `-scan`, `-clock`,
-`-repair`, `-global-route`, `-route`, `-slew-swap`, then fill and GDS) on
+`-repair`, `-global-route`, `-route`, `-slew-swap`, then fill, GDS and the
+report of untouched nets kept and rerouted, `-route-keep`) on
 build/invar_emb/8_final.odb, and signed off by
 `signoff run signoff/invar_emb_eco.toml`, whose frozen table starts from
 release 1.0's database. `make signoff-eco` builds release 1.0, then the ECO,
@@ -31,16 +32,33 @@ signs off both and runs the own checks on the ECO database
 alone is still built and signed off by `make signoff`. `make
 status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
 
-**Release 1.1 is signed off.** Run r17 built the ECO on a clean clone, and
-its sign-off with `--record` wrote the record. Run r19 is the release run: a
-fresh clone of commit b4ab794 with an empty build folder ran `make
-signoff-eco RELEASE=1` once, which rebuilt release 1.0 and the ECO on it
-with make and gave **SIGNOFF PASS** for release 1.1 with `--release`
-(30 passed, frozen and record included, nothing open) and SIGNOFF PASS (29
-passed) for release 1.0, whose figures equal its record, and every own
-check passed on the ECO database (21 passed, 0 failed, 3 h 45 min;
-runs/r19_release_1_1_rebuild.rst). Every figure of release 1.1 in run r19
-equals run r17's.
+**Release 1.1 is not signed off.** The ECO was to keep the wires of every
+net whose pins it leaves as they were, and it does not: the detailed router
+reroutes 537 such nets beside the 1,669 nets that the ECO removes, adds or
+reconnects, 134 of them clock nets with the `clk_core` and `clk_fabric`
+trunks (`make status-eco-route-keep`, run r24). The ECO's sign-off holds
+that requirement as the goal `nets_rerouted` at most 1,669, and it reads
+2,205. Five ways of holding the untouched wires were tried (runs r21 and
+r22) and none kept more of them, since the router judges no corner or
+end-of-line rule against a held wire, so the goal stands in
+signoff/pending with its figure and cause, and the ECO's sign-off ends
+**SIGNOFF OPEN** with every other check passed (run r24). Every other
+figure of the ECO meets its limit and goal and equals runs r17's and r19's,
+and the final netlist is the same file. `make signoff-eco` counts the ECO's
+sign-off as failed while it ends SIGNOFF OPEN.
+
+Before the goal was added, run r17 built the ECO on a clean clone and its
+sign-off with `--record` wrote the record, and run r19, a fresh clone of
+commit b4ab794 with an empty build folder, ran `make signoff-eco RELEASE=1`
+once: it rebuilt release 1.0 and the ECO on it with make and gave SIGNOFF
+PASS for the ECO with `--release` (30 passed, frozen and record included)
+and SIGNOFF PASS (29 passed) for release 1.0, whose figures equal its
+record, and every own check passed on the ECO database (21 passed, 0
+failed, 3 h 45 min; runs/r19_release_1_1_rebuild.rst). Every figure of
+release 1.1 in run r19 equals run r17's. Run r24 rebuilt both databases
+from an empty build folder on commit 0b9cc4a, whose flow builds the same
+final netlist (the same SHA-256 as runs r17 and r19), and ran the ECO's
+sign-off with the goal (runs/r24_eco_untouched_nets_goal.rst).
 
 ![Routed layout of release 1.1, M3 to M7 over the macro outlines](runs/layout_eco.png)
 
@@ -68,7 +86,8 @@ under 2.4 ps of hold at FF, and an LVT swap on each path under 6.2 ps of
 setup at SS (Invar-EMB Specification, section 13; run r17, section 2).
 
 Figures from run r17 (the ECO built on a clean clone, commit 2a2aa34, and
-its sign-off with `--record`) unless named otherwise:
+its sign-off with `--record`) unless named otherwise; run r24 rebuilt the
+same netlist and gave the same figures (runs/r24_eco_untouched_nets_goal.rst):
 
 | Target | Limit | Measured, release 1.1 | Run |
 |---|---|---|---|
@@ -81,7 +100,8 @@ its sign-off with `--record`) unless named otherwise:
 | Cells added | at most 1,500 | 1,129 (216 flops, 7 clock leaf buffers, 3 hold guards); 134 removed, 3 resized | sign-off `frozen`, `goals`, r17 |
 | Equivalence to the resynthesized netlist and the patched RTL | proved | `equiv` and `rtl` pass | sign-off, r17 |
 | Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | pass; survivors 15, 17 and 102 (release 1.0's 14, 17 and 101) | sign-off, r17 |
-| Routing, DRC, LVS | clean | 0 violations, 721.5 mm of wire, 2,205 nets rerouted; DRC and LVS pass | sign-off, r17 |
+| Routing, DRC, LVS | clean | 0 violations, 721.5 mm of wire; DRC and LVS pass | sign-off, r17 |
+| Untouched nets kept | every net whose pins the ECO leaves keeps its wires: `nets_rerouted` at most 1,669 (134 removed, 1,129 new, 406 with changed pins) | **not met**: 2,205 rerouted; 537 untouched nets rerouted, 134 of them clock nets; pending | sign-off `goals`, r24; `make status-eco-route-keep`, r24 |
 | SLVT instances | 0 | 0; LVT 5,281 (5.4%), RVT 92,722 | `make status-eco-vt`, r17 |
 | Scan | 8 chains balanced to one flop | 8 chains of 1,922, shift simulation passes | `make status-eco-scan-sim`, r17 |
 | Batch period, drain latency | 4,000 cycles; at most 7, equal | 3,628 cycles; 6 and 6 | sign-off `goals`, r17 |
@@ -161,15 +181,19 @@ Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
 frozen with its outline. `make signoff` from an empty build folder gives
 SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
 every own check passes on both. Release 1.1's ECO (`make status-eco`) on
-that database gives SIGNOFF PASS with `--release`, rebuilt from an empty
-build folder together with release 1.0 (run r19), with every own check
-passing on its database.
+that database passes every check of its sign-off, rebuilt from an empty
+build folder together with release 1.0 (runs r19 and r24), and every own
+check on its database (run r19), but one goal, the untouched nets kept, so
+release 1.1 is not signed off (below).
 
 Open, each with its run record:
 
-* The ECO's detailed router reroutes untouched nets beside the changed
-  ones (2,205 nets rerouted for 1,536 changed in run r17), the clock trunk
-  among them, so release paths move by a fraction of a ps. The ECO guards
+* **Release 1.1 is not signed off**: the ECO's detailed router reroutes
+  537 untouched nets beside the 1,669 that the ECO removes, adds or
+  reconnects, 134 of them clock nets with the `clk_core` and `clk_fabric`
+  trunks, so the ECO's goal `nets_rerouted` (at most 1,669) reads 2,205 and
+  stands in signoff/pending (run r24; `make status-eco-route-keep` lists
+  the nets). Release paths move by a fraction of a ps, and the ECO guards
   the paths within 1 ps of its slack goals. Holding every untouched net
   as fixed shapes while the changed nets are routed was tried in run r21:
   it rerouted 1,590 nets at 18.3 GB, but failed sign-off's routing, DRC and
@@ -186,10 +210,10 @@ Open, each with its run record:
   2,130 rerouted nets against 2,205, and blockages that move the routed
   net instead blocked pins and cost 19 minutes a round, and a plain
   detailed route over the checked result did not converge (548, then 546
-  violations, at 35.3 GB) (runs/r22_eco_held_route_checked.rst; scripts on the branch
-  `held-route-v4`). So on this block and router, holding untouched wires
-  keeps no more of them than the plain ECO route, and the flow keeps the
-  release 1.1 route.
+  violations, at 35.3 GB) (runs/r22_eco_held_route_checked.rst). Those are
+  five different ways, none of which kept more untouched nets than the
+  plain ECO route, so the flow keeps the release 1.1 route and the miss
+  stands with its figure.
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
   sends its last three batches one at a time, and `core_reset` drains
