@@ -108,6 +108,20 @@ pins has the same routing text in both DEFs. The report reads DEF text,
 so a net whose wires were written again in another order counts as
 rerouted there.
 
+Release 1.0's sign-off then ran in the same clone, on commit a76a1c6
+(whose pending list holds the ECO's row), on the rebuilt database, alone:
+
+.. code-block:: text
+
+   signoff run signoff/invar_emb.toml -j 14 --release --out build/signoff_r24_release10
+   SIGNOFF PASS invar_emb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 29 min 27 s, with release 1.0's figures (setup +5.163 ps, hold +1.357
+ps, 91,332 synthesized cells, 704,143 um of wire, 153.09 mW, batch 3,628
+cycles, drain latency 6 and 6), so the ECO's pending row leaves release
+1.0's sign-off as it was. The own checks of ``make signoff`` and ``make
+signoff-eco`` were not run in this run.
+
 3. The miss
 ===========
 

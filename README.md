@@ -58,7 +58,9 @@ failed, 3 h 45 min; runs/r19_release_1_1_rebuild.rst). Every figure of
 release 1.1 in run r19 equals run r17's. Run r24 rebuilt both databases
 from an empty build folder on commit 0b9cc4a, whose flow builds the same
 final netlist (the same SHA-256 as runs r17 and r19), and ran the ECO's
-sign-off with the goal (runs/r24_eco_untouched_nets_goal.rst).
+sign-off with the goal, and release 1.0's sign-off with `--release` on
+the rebuilt database still gives SIGNOFF PASS (29 passed) with the ECO's
+pending row in the list (runs/r24_eco_untouched_nets_goal.rst).
 
 ![Routed layout of release 1.1, M3 to M7 over the macro outlines](runs/layout_eco.png)
 
