@@ -1685,4 +1685,8 @@ swap on the slowest RVT gate of each path under 6.2 ps of setup at SS,
 found on the routed wires. Runs r16 and r17 give the figures. Keeping
 every untouched net was a requirement of the ECO; it is not met, and
 release 1.1 is not signed off for that reason alone (sign-off goal
-``nets_rerouted``, run r24).
+``nets_rerouted``, run r24). Holding the untouched wires through the
+route as wires of type FIXED, which the router does not rip up, has not
+yet given a clean route, and would still move the untouched M2 wires
+that cross new scan flops, whose pins and blockages cover five M2
+tracks across the cell (run r25).

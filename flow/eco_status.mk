@@ -22,6 +22,11 @@ ECO_START     ?= $(RESULT)/8_final.odb
 
 ECO_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
+# ECO_HOLD=1 routes with every untouched net held (steps clear and
+# hold, and the route in rounds); without it the route is release
+# 1.1's.
+ECO_HOLD ?= 0
+
 # ------------------------------------------------------------------
 # ECO stamps
 # ------------------------------------------------------------------
@@ -166,10 +171,10 @@ status-eco-place: $(ECO)/3_place.odb
 # start, and its extracted parasitics for the nets that they leave
 # alone. All of them are hashed, none is made here.
 ECO_PHYSICAL   := flow/eco_status/procs.tcl $(FLOW_TCL)
-ECO_START_RUN   = ECO_START=$(ECO_START) ECO_DIR=$(ECO)
+ECO_START_RUN   = ECO_START=$(ECO_START) ECO_DIR=$(ECO) ECO_HOLD=$(ECO_HOLD)
 ECO_PARASITICS := $(RESULT)/7_route_slow.spef $(RESULT)/7_route_fast.spef
 
-.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-global-route status-eco-route status-eco-slew-swap status-eco \
+.PHONY: status-eco-scan status-eco-clock status-eco-repair status-eco-clear status-eco-global-route status-eco-hold status-eco-test-wires status-eco-route status-eco-slew-swap status-eco \
         status-eco-route-keep
 
 ECO_HASHED_scan   := $(ECO_START) $(REPORT)/5_scan_chains.txt
@@ -217,6 +222,20 @@ $(ECO)/6_repair.odb $(ECO_REPORT)/6_repair.txt &: $(ECO_STAMP)/repair.sha
 status-eco-repair: $(ECO)/6_repair.odb
 	@sed -n '1,/^worst/p' $(ECO_REPORT)/6_repair.txt
 
+# New cells on or beside wires that the route holds move to the
+# nearest clear place within reach (flow/eco_status/clear.tcl).
+ECO_HASHED_clear   := $(ECO_START)
+ECO_SETTINGS_clear := ECO_START=$(ECO_START)
+
+$(ECO_STAMP)/clear.sha: flow/eco_status/clear.tcl flow/eco_status/wires.tcl $(ECO_PHYSICAL) $(ECO)/6_repair.odb
+
+$(ECO)/6_clear.odb $(ECO_REPORT)/6_clear.txt &: $(ECO_STAMP)/clear.sha
+	@mkdir -p $(ECO_LOG)
+	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/clear.tcl,$(ECO_LOG)/6_clear.log)
+
+status-eco-clear: $(ECO)/6_clear.odb
+	@sed -n '1,/^$$/p' $(ECO_REPORT)/6_clear.txt
+
 # ------------------------------------------------------------------
 # 8  Route of the changed nets
 # ------------------------------------------------------------------
@@ -225,9 +244,10 @@ status-eco-repair: $(ECO)/6_repair.odb
 # the detailed route, which runs without timing data: it alone takes
 # about 30 GB on this block.
 ECO_HASHED_global_route   := $(ECO_START) $(ECO_PARASITICS)
-ECO_SETTINGS_global_route := ECO_START=$(ECO_START)
+ECO_SETTINGS_global_route := ECO_START=$(ECO_START) ECO_HOLD=$(ECO_HOLD)
+ECO_PLACED := $(if $(filter 1,$(ECO_HOLD)),$(ECO)/6_clear.odb,$(ECO)/6_repair.odb)
 
-$(ECO_STAMP)/global_route.sha: flow/eco_status/global_route.tcl $(ECO_PHYSICAL) $(FLOW_SDC) $(ECO)/6_repair.odb
+$(ECO_STAMP)/global_route.sha: flow/eco_status/global_route.tcl $(ECO_PHYSICAL) $(FLOW_SDC) $(ECO_PLACED)
 
 $(ECO)/7_global_route.odb $(ECO_REPORT)/7_global_route_timing.txt &: $(ECO_STAMP)/global_route.sha
 	@mkdir -p $(ECO_LOG)
@@ -237,14 +257,50 @@ status-eco-global-route: $(ECO)/7_global_route.odb
 	@cat $(ECO_REPORT)/7_global_route_nets.txt
 	@sed -n '1,/^capacitance/p' $(ECO_REPORT)/7_global_route_timing.txt
 
+# Untouched nets are held: their wires become FIXED, which the router
+# keeps, except where they lie on or beside a new or resized cell's
+# pin or blockage shapes.
+ECO_HASHED_hold   := $(ECO_START)
+ECO_SETTINGS_hold := ECO_START=$(ECO_START)
+
+$(ECO_STAMP)/hold.sha: flow/eco_status/hold.tcl flow/eco_status/wires.tcl $(ECO_PHYSICAL) $(ECO)/7_global_route.odb
+
+$(ECO)/7_hold.odb $(ECO_REPORT)/7_hold.txt &: $(ECO_STAMP)/hold.sha
+	@mkdir -p $(ECO_LOG)
+	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/hold.tcl,$(ECO_LOG)/7_hold.log)
+
+status-eco-hold: $(ECO)/7_hold.odb
+	@sed -n '1,/^$$/p' $(ECO_REPORT)/7_hold.txt
+
+# The wire procedures of the hold and route steps, on release 1.0's
+# routed database: every wire made FIXED and ROUTED again must come
+# back op by op, and a wire changed on the way must be refused.
+status-eco-test-wires:
+	@mkdir -p $(ECO_LOG)
+	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/test_wires.tcl,$(ECO_LOG)/test_wires.log)
+	@grep -E '^(round trip|refused|test_wires|FAIL)' $(ECO_LOG)/test_wires.log
+
 ECO_HASHED_route   := $(ECO_START)
-ECO_SETTINGS_route := ECO_START=$(ECO_START)
+ECO_SETTINGS_route := ECO_START=$(ECO_START) ECO_HOLD=$(ECO_HOLD)
 
-$(ECO_STAMP)/route.sha: flow/eco_status/route.tcl $(ECO_PHYSICAL) $(ECO)/7_global_route.odb
+$(ECO_STAMP)/route.sha: flow/eco_status/route.tcl flow/eco_status/route_held.tcl flow/eco_status/wires.tcl \
+                        $(ECO_PHYSICAL) $(ECO)/7_global_route.odb $(if $(filter 1,$(ECO_HOLD)),$(ECO)/7_hold.odb)
 
+# With held nets the route runs in rounds, a session each: a round
+# that leaves violations writes 7_route_held_<round>.odb for the next,
+# and the clean one writes 7_route.odb (flow/eco_status/route_held.tcl).
 $(ECO)/7_route.odb $(ECO_REPORT)/7_route.txt &: $(ECO_STAMP)/route.sha
 	@mkdir -p $(ECO_LOG)
+ifeq ($(ECO_HOLD),1)
+	@rm -f $(ECO)/7_route.odb $(ECO)/7_route_held_*.odb $(ECO_REPORT)/7_route_released_*.txt
+	@for round in 1 2 3; do \
+	    $(call run,ECO_ROUND=$$round $(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/route_held.tcl,$(ECO_LOG)/7_route_$$round.log); \
+	    test -f $(ECO)/7_route_held_$$round.odb || break; \
+	  done
+	@test -f $(ECO)/7_route.odb || { echo "status-eco-route: no round ended clean"; exit 1; }
+else
 	@$(call run,$(ECO_START_RUN) $(ECO_OPENROAD) flow/eco_status/route.tcl,$(ECO_LOG)/7_route.log)
+endif
 
 status-eco-route: $(ECO)/7_route.odb
 	@cat $(ECO_REPORT)/7_route.txt

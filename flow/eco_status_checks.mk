@@ -390,7 +390,7 @@ ECO_CHECK_STEPS := status-eco-check-views status-eco-test-check-views status-eco
                    status-eco-test-four-state status-eco-floorplan status-eco-clock-report \
                    status-eco-path-report status-eco-exception-report \
                    status-eco-test-exception-report status-eco-hold-report status-eco-prove-mutants \
-                   status-eco-slack
+                   status-eco-slack status-eco-test-wires
 
 status-eco-checks: status-eco-views
 	@passed=0; failed=0; failures=; \

@@ -343,3 +343,13 @@ reports them. Area is the standard-cell area.
      - 0
      - 13,482.7
      - r24_eco_untouched_nets_goal.rst
+   * - r25
+     - 2ba3c21 with the scripts of the next commit, on a copy of r24's build folder
+     - ECO route with the untouched wires of type FIXED (version F, make status-eco ECO_HOLD=1): 35 of 185 new cells moved off held wires, 284 nets released, 97,018 held; the router stalled at 19, then 20 shorts between held and changed wires; a second round in the same session found the same shorts; stopped, no database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 20 (router, round 1)
+     - 13,482.7
+     - r25_eco_held_route_fixed.rst

@@ -4,7 +4,10 @@
 
 source flow/eco_status/procs.tcl
 
-read_db $eco_dir/6_repair.odb
+# With ECO_HOLD=1 the clear step has moved new cells off the wires
+# that the route holds.
+set hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
+read_db [expr {$hold ? "$eco_dir/6_clear.odb" : "$eco_dir/6_repair.odb"}]
 set_thread_count $threads
 
 set block [ord::get_db_block]

@@ -31,6 +31,10 @@ signs off both and runs the own checks on the ECO database
 (`RECORD=1` or `RELEASE=1` as for `make signoff`, never both). Release 1.0
 alone is still built and signed off by `make signoff`. `make
 status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
+`make status-eco ECO_HOLD=1` builds the ECO with every untouched net held
+through the detailed route (run r25; it has not yet given a clean route),
+and `make status-eco-test-wires` checks the wire procedures that it uses on
+release 1.0's database.
 
 **Release 1.1 is not signed off.** The ECO was to keep the wires of every
 net whose pins it leaves as they were, and it does not: the detailed router
@@ -38,9 +42,11 @@ reroutes 537 such nets beside the 1,669 nets that the ECO removes, adds or
 reconnects, 134 of them clock nets with the `clk_core` and `clk_fabric`
 trunks (`make status-eco-route-keep`, run r24). The ECO's sign-off holds
 that requirement as the goal `nets_rerouted` at most 1,669, and it reads
-2,205. Five ways of holding the untouched wires were tried (runs r21 and
-r22) and none kept more of them, since the router judges no corner or
-end-of-line rule against a held wire, so the goal stands in
+2,205. Five ways of holding the untouched wires as special wires were
+tried (runs r21 and r22) and none kept more of them, since the router
+judges no corner or end-of-line rule against a held wire; a sixth, with
+the untouched wires of type FIXED (run r25, `make status-eco
+ECO_HOLD=1`), has not yet given a clean route. So the goal stands in
 signoff/pending with its figure and cause, and the ECO's sign-off ends
 **SIGNOFF OPEN** with every other check passed (run r24). Every other
 figure of the ECO meets its limit and goal and equals runs r17's and r19's,
@@ -215,7 +221,21 @@ Open, each with its run record:
   violations, at 35.3 GB) (runs/r22_eco_held_route_checked.rst). Those are
   five different ways, none of which kept more untouched nets than the
   plain ECO route, so the flow keeps the release 1.1 route and the miss
-  stands with its figure.
+  stands with its figure. A sixth way, run r25, keeps every held net an
+  ordinary net with wire paths of type FIXED, which by the router's
+  source it neither rips up nor writes back, so that it judges every rule between held and
+  routed wires (`make status-eco ECO_HOLD=1`: steps `status-eco-clear`
+  and `status-eco-hold`, then the route in rounds). A new scan flop
+  covers five M2 tracks across its width, so the untouched M2 wires
+  through 185 new cells must move: the clear step moved 35 of them to
+  clear places within 15 um, and the hold step released the 284 nets
+  left beside new cells. The route then stalled at 20 shorts between held
+  and changed wires after ten iterations, and a second round in the same
+  session found the same shorts, because the router keeps its own copy of
+  the design between two calls in one session. The rounds now run a
+  session each, which has not run yet; if they converge they would
+  reroute about 300 untouched nets against 537, still short of the goal
+  (runs/r25_eco_held_route_fixed.rst).
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
   sends its last three batches one at a time, and `core_reset` drains
