@@ -174,3 +174,27 @@ same text apart from the step's time. ``flow/eco_status/route.tcl`` is
 unchanged. The stamps of the global-route and route steps now hash the
 ``ECO_HOLD`` setting, so a build folder from before this commit redoes
 the ECO from its global route on.
+
+7. Rounds a session each
+========================
+
+After the commit of the scripts (d1f5dea), ``make status-eco-route
+ECO_HOLD=1 THREADS=8`` ran in the same clone, brought up to that commit,
+on the same build folder. It redid the clear, global-route and hold steps
+(161, 167 and 196 s; the hold step again held 97,018 nets and released
+284) and ran the route a round a session:
+
+.. code-block:: text
+
+   round  without wires  violations  held nets named  route (s)  peak (GB)
+       1           1822          20               18       3645       39.2
+
+Round 1 ended as in section 4 (the same violation counts after each
+iteration), and released the 18 held nets that its 20 shorts name. Round
+2, in a session of its own, read that database and began with 155
+violations after its first iteration; it was still running when the
+session that ran it had to end, so its outcome is not known and no
+database of it was kept.
+
+On the commit d1f5dea, ``.ci/run`` on a fresh clone with an empty HOME
+passed: 7 passed, 0 failed.
