@@ -1686,7 +1686,8 @@ found on the routed wires. Runs r16 and r17 give the figures. Keeping
 every untouched net was a requirement of the ECO; it is not met, and
 release 1.1 is not signed off for that reason alone (sign-off goal
 ``nets_rerouted``, run r24). Holding the untouched wires through the
-route as wires of type FIXED, which the router does not rip up, has not
-yet given a clean route, and would still move the untouched M2 wires
-that cross new scan flops, whose pins and blockages cover five M2
-tracks across the cell (run r25).
+route as wires of type FIXED, which the router does not rip up, gives a
+clean route that still moves 302 untouched nets, most of them M2 wires
+that cross new scan flops, whose pins and blockages cover five M2 tracks
+across the cell; that route has not been finished or signed off (run
+r25).

@@ -150,10 +150,10 @@ held wire.
 
 ``flow/eco_status/route_held.tcl`` now runs each round in a session of its
 own (``make status-eco ECO_HOLD=1`` loops over up to three rounds), which
-is what round 2 lacked; it was written after this run and has not run. If
-the rounds converge by releasing the named nets, about 284 + 20 untouched
-nets would be rerouted against 537 in the release 1.1 route: still not
-the goal, which counts every untouched net. Meeting it needs the new scan
+is what round 2 lacked; it was written after the two routes above and
+ran afterwards (section 7): clean in two rounds, with 302 untouched nets
+rerouted against 537 in the release 1.1 route, still not the goal,
+which counts every untouched net. Meeting it needs the new scan
 flops off the held M2 wires, which the clear step managed for 35 of 185
 within 15 um.
 
@@ -188,13 +188,32 @@ on the same build folder. It redid the clear, global-route and hold steps
 
    round  without wires  violations  held nets named  route (s)  peak (GB)
        1           1822          20               18       3645       39.2
+       2             18           0                0       1916       38.0
 
 Round 1 ended as in section 4 (the same violation counts after each
 iteration), and released the 18 held nets that its 20 shorts name. Round
-2, in a session of its own, read that database and began with 155
-violations after its first iteration; it was still running when the
-session that ran it had to end, so its outcome is not known and no
-database of it was kept.
+2, in a session of its own, read that database: 155 violations after its
+first iteration, 14, 12 and then 0 after its fourth. The step's report:
+
+.. code-block:: text
+
+   held nets kept op by op                     97000
+   held nets released after a round               18
+   router rounds                                   2
+   router violations                               0
+   nets left without wires                         0
+   nets with antenna violations                    0
+
+So the held route ends clean, with 97,000 untouched nets given their type
+ROUTED back and found op by op as in the global route's database, and 302
+untouched nets rerouted (284 released beside new cells, 18 after round 1)
+against 537 in release 1.1's route (run r24). The step took 96 min for the
+two rounds at a peak of 39.2 GB. The later steps (slew swap, fill, GDS),
+the count of rerouted nets from the layout (``make
+status-eco-route-keep``) and the sign-off have not run on this route, so
+its timing, DRC, LVS and the sign-off's ``nets_rerouted`` are not known;
+by the step's count it would read about 1,669 + 302 = 1,971, still above
+the goal of 1,669.
 
 On the commit d1f5dea, ``.ci/run`` on a fresh clone with an empty HOME
 passed: 7 passed, 0 failed.

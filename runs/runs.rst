@@ -345,11 +345,11 @@ reports them. Area is the standard-cell area.
      - r24_eco_untouched_nets_goal.rst
    * - r25
      - 2ba3c21 with the scripts of the next commit, on a copy of r24's build folder
-     - ECO route with the untouched wires of type FIXED (version F, make status-eco ECO_HOLD=1): 35 of 185 new cells moved off held wires, 284 nets released, 97,018 held; the router stalled at 19, then 20 shorts between held and changed wires; a second round in the same session found the same shorts; stopped, no database
+     - ECO route with the untouched wires of type FIXED (version F, make status-eco ECO_HOLD=1): 35 of 185 new cells moved off held wires, 284 nets released, 97,018 held; the router stalled at 19, then 20 shorts between held and changed wires; a second round in the same session found the same shorts; stopped. Then with a round a session (commit d1f5dea): round 1 20 shorts, 18 held nets released, round 2 clean; 97,000 held nets kept op by op, 302 untouched nets rerouted; later steps and sign-off not run
      - not timed
      - not timed
      - not timed
      - 0
-     - 20 (router, round 1)
+     - 0 (router, round 2)
      - 13,482.7
      - r25_eco_held_route_fixed.rst

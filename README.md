@@ -32,7 +32,8 @@ signs off both and runs the own checks on the ECO database
 alone is still built and signed off by `make signoff`. `make
 status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
 `make status-eco ECO_HOLD=1` builds the ECO with every untouched net held
-through the detailed route (run r25; it has not yet given a clean route),
+through the detailed route (run r25; its route is clean, the later steps
+and its sign-off have not run),
 and `make status-eco-test-wires` checks the wire procedures that it uses on
 release 1.0's database.
 
@@ -46,7 +47,8 @@ that requirement as the goal `nets_rerouted` at most 1,669, and it reads
 tried (runs r21 and r22) and none kept more of them, since the router
 judges no corner or end-of-line rule against a held wire; a sixth, with
 the untouched wires of type FIXED (run r25, `make status-eco
-ECO_HOLD=1`), has not yet given a clean route. So the goal stands in
+ECO_HOLD=1`), routes clean but still reroutes 302 untouched nets and has
+not been finished or signed off. So the goal stands in
 signoff/pending with its figure and cause, and the ECO's sign-off ends
 **SIGNOFF OPEN** with every other check passed (run r24). Every other
 figure of the ECO meets its limit and goal and equals runs r17's and r19's,
@@ -229,12 +231,14 @@ Open, each with its run record:
   covers five M2 tracks across its width, so the untouched M2 wires
   through 185 new cells must move: the clear step moved 35 of them to
   clear places within 15 um, and the hold step released the 284 nets
-  left beside new cells. The route then stalled at 20 shorts between held
-  and changed wires after ten iterations, and a second round in the same
+  left beside new cells. The route stalled at 20 shorts between held and
+  changed wires after ten iterations, and a second round in the same
   session found the same shorts, because the router keeps its own copy of
-  the design between two calls in one session. The rounds now run a
-  session each, which has not run yet; if they converge they would
-  reroute about 300 untouched nets against 537, still short of the goal
+  the design between two calls in one session. With a round a session,
+  the route ends clean after two rounds (18 more held nets released):
+  97,000 untouched nets keep their wires op by op and 302 are rerouted
+  against 537, so `nets_rerouted` would read about 1,971, still above
+  1,669. The later steps, timing and sign-off of that route have not run
   (runs/r25_eco_held_route_fixed.rst).
 * The ECO bench's two-master and pool-flag cases sit in existing runs,
   since the sign-off command allows at most twelve: `memory_wait` now
