@@ -65,13 +65,15 @@ libs: $(LIB)/manifest.txt
 # Synthesis
 # ------------------------------------------------------------------
 
-ifneq ($(wildcard design.json),)
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
-else
-RTL := $(wildcard rtl/*.sv)
-endif
+# Synthesis reads the top and the file list of design.json. The stamp
+# hashes those files by name and content, and the top, so that a new
+# bench run in design.json starts no synthesis.
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
 
-SETTINGS_synth := SORT_LANES=$(SORT_LANES)
+include flow/source.mk
+
+SETTINGS_synth := SORT_LANES=$(SORT_LANES) TOP=$(TOP)
 export SORT_LANES
 
 $(STAMP)/synth.sha: flow/synth.tcl $(FLOW_TCL) $(RTL) $(LIB)/manifest.txt
@@ -117,8 +119,6 @@ include flow/views.mk
 include flow/exceptions.mk
 include formal/formal.mk
 include flow/reports.mk
-include flow/eco_status.mk
-include flow/eco_status_checks.mk
 
 # ------------------------------------------------------------------
 # Vt check

@@ -1,32 +1,32 @@
 {
   "top": "invar_emb",
   "files": [
-    "rtl/emb_pkg.sv",
-    "rtl/emb_adder_array.sv",
-    "rtl/emb_ahb_slave.sv",
-    "rtl/emb_back.sv",
-    "rtl/emb_bitonic_sorter.sv",
-    "rtl/emb_clock_gate.sv",
-    "rtl/emb_control.sv",
-    "rtl/emb_dedup.sv",
-    "rtl/emb_dedup_map.sv",
-    "rtl/emb_drain.sv",
-    "rtl/emb_fp32_add.sv",
-    "rtl/emb_front.sv",
-    "rtl/emb_grad_ingress.sv",
-    "rtl/emb_id_ingress.sv",
-    "rtl/emb_psum_slice.sv",
-    "rtl/emb_regfile_128x64.sv",
-    "rtl/emb_reset_sync.sv",
-    "rtl/emb_run_merger.sv",
-    "rtl/emb_sram_256x32.sv",
-    "rtl/emb_sram_256x64.sv",
-    "rtl/emb_sram_64x256.sv",
-    "rtl/emb_staging.sv",
-    "rtl/emb_status_xfer.sv",
-    "rtl/emb_sync.sv",
-    "rtl/emb_translation.sv",
-    "rtl/invar_emb.sv"
+    "build/src/rtl/emb_pkg.sv",
+    "build/src/rtl/emb_adder_array.sv",
+    "build/src/rtl/emb_ahb_slave.sv",
+    "build/src/rtl/emb_back.sv",
+    "build/src/rtl/emb_bitonic_sorter.sv",
+    "build/src/rtl/emb_clock_gate.sv",
+    "build/src/rtl/emb_control.sv",
+    "build/src/rtl/emb_dedup.sv",
+    "build/src/rtl/emb_dedup_map.sv",
+    "build/src/rtl/emb_drain.sv",
+    "build/src/rtl/emb_fp32_add.sv",
+    "build/src/rtl/emb_front.sv",
+    "build/src/rtl/emb_grad_ingress.sv",
+    "build/src/rtl/emb_id_ingress.sv",
+    "build/src/rtl/emb_psum_slice.sv",
+    "build/src/rtl/emb_regfile_128x64.sv",
+    "build/src/rtl/emb_reset_sync.sv",
+    "build/src/rtl/emb_run_merger.sv",
+    "build/src/rtl/emb_sram_256x32.sv",
+    "build/src/rtl/emb_sram_256x64.sv",
+    "build/src/rtl/emb_sram_64x256.sv",
+    "build/src/rtl/emb_staging.sv",
+    "build/src/rtl/emb_status_xfer.sv",
+    "build/src/rtl/emb_sync.sv",
+    "build/src/rtl/emb_translation.sv",
+    "build/src/rtl/invar_emb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,8 +56,8 @@
   "bench": {
     "top": "invar_emb_tb",
     "files": [
-      "tb/emb_tb_pkg.sv",
-      "tb/invar_emb_tb.sv"
+      "build/src/tb/emb_tb_pkg.sv",
+      "build/src/tb/invar_emb_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/emb_model.py",
+  "model": "build/src/model/emb_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

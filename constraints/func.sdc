@@ -51,8 +51,9 @@ set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
-# Core to fabric are core_active and the status acknowledge, each into
-# a synchronizer, and the status data, held still while the acknowledge
-# is up. Bounded to one fabric period, with no hold check.
+# Core to fabric are core_active, the enable acknowledge and the status
+# acknowledge, each into a synchronizer, and the status data, held still
+# while the acknowledge is up. Bounded to one fabric period, with no
+# hold check.
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -57,6 +57,7 @@ set core_receivers [get_pins {
 }]
 set fabric_receivers [get_pins {
     u_ahb_slave.u_active_sync.stage1_reg/D
+    u_ahb_slave.u_ack_sync.stage1_reg/D
     u_status_xfer.u_acknowledge_sync.stage1_reg/D
     u_status_xfer.fabric_status[*]_reg/D
 }]

@@ -156,11 +156,11 @@ test-scan-sim: $(RESULT)/8_final.v $(REPORT)/5_scan_chains.txt
 # Four-state simulation
 # ------------------------------------------------------------------
 
-four-state:
+four-state: src
 	FOUR_STATE_WORK=$(RESULT)/four_state scripts/four_state_sim.sh
 
 # Without a reset the control outputs stay unknown, which must fail.
-test-four-state:
+test-four-state: src
 	@out=$$(FOUR_STATE_WORK=$(RESULT)/four_state_no_reset scripts/four_state_sim.sh --no-reset 2>&1); \
 	  status=$$?; \
 	  echo "$$out" | tail -n 25; \

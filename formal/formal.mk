@@ -7,5 +7,7 @@
 
 .PHONY: prove-mutants
 
-prove-mutants:
-	formal/prove_mutants.sh
+# The proofs copy and patch rtl/ of their checkout, so they run from
+# the patched copy, which links formal/.
+prove-mutants: src
+	FORMAL_WORK=$(abspath build/formal) $(SRC)/formal/prove_mutants.sh

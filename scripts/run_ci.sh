@@ -65,6 +65,10 @@ finish_step() {
 # Sources and flow
 # ------------------------------------------------------------------
 
+# Patched source copy, which the sign-off and the flow both read
+start_step source make src
+finish_step source
+
 # Checks that must refuse bad input
 start_step count_vt_refuses make test-count-vt
 
@@ -78,14 +82,8 @@ start_step flow_global_place make ci-place THREADS="$flow_threads"
 
 finish_step count_vt_refuses
 
-# The sources' run ends well before the flow does, and the sign-off on
-# the patched sources of release 1.1 takes its share beside the flow.
 finish_step signoff_sources
-start_step signoff_eco_sources bash -c "make status-eco-src && signoff run signoff/invar_emb_eco.toml \
-    --only '$groups' -j $source_jobs --out build/signoff/ci_eco_sources"
-
 finish_step flow_global_place
-finish_step signoff_eco_sources
 
 # ------------------------------------------------------------------
 # Placed database

@@ -92,7 +92,7 @@ reason = "AHB-Lite transfer type: only bit 1 separates NONSEQ and SEQ from IDLE 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.enable_reg", "u_control.core_active_reg",
+from   = ["u_ahb_slave.enable_reg", "u_control.core_active_reg", "u_control.enable_ack_reg",
           "u_status_xfer.acknowledge_reg", "u_status_xfer.request_reg"]
 reason = "single-bit levels, each into a two-stage synchronizer of emb_sync"
 
