@@ -356,8 +356,8 @@ transfer. The gradients of samples that no kept ID names are taken and unused.
 
 The partial-sum buffer is given to batches in the order in which their first
 IDs were transferred on the ID link. A forward batch gives it up at
-``east_pool_last`` of its drain, and a backward batch when its last scatter-add
-is transferred. The tensor core must drain forward batches and send gradients
+``east_pool_last`` of its drain, and a backward batch when it finishes (below).
+The tensor core must drain forward batches and send gradients
 in ID-link order. With IDs sent as F1, F2, B1, for example, B1's gradients are
 taken only after F2 has been drained, so the strobe for F2 must not wait for
 anything of B1.
