@@ -262,8 +262,9 @@ the others, and the pooled rows of an interrupted drain are incomplete.
 After the reset ends, no read is issued for 1,024 core cycles, and beats of
 the abandoned reads are dropped and counted as stale. The ID and gradient
 links stay closed until the core has seen the enable low and then high
-(section 4.3). The fabric domain runs on, and status reads return the last
-snapshot until the status handshake has restarted.
+(section 4.3). The fabric domain and the status handshake run on, so status
+reads show zeros from at most 32 ``clk_fabric`` cycles after the core registers
+take their reset values (Invar-EMB Interface, section 6.1).
 
 3.4 Fabric reset alone
 ----------------------
@@ -349,10 +350,10 @@ difference shows a slow memory network, and one without such a wait points at
 the ID source or the tensor core. A batch field of 0 with a period of 0 means
 that no batch has finished since the core reset.
 
-A core reset clears the counts, and the status copies show zeros within 32
-``clk_fabric`` cycles. A read just after a core reset may still return the
-figures of a batch finished before it, with its old number. A fabric reset
-clears the copies and the capture, and a read returns 0 until the next refresh.
+A core reset clears the counts (section 3.3). A read just after a core reset
+may still return the figures of a batch finished before it, with its old
+number. A fabric reset clears the copies and the capture, and a read returns 0
+until the next refresh.
 
 5 Tensor core
 =============

@@ -766,9 +766,9 @@ While the core reset is in force, the ports behave as listed below.
 A core reset abandons all batches that the core holds, in any state, and clears
 the counters. Memory may have applied some of the four writes of a row and not
 the others, and pooled rows of an interrupted drain are incomplete. The
-fabric domain runs on. Status reads return the last snapshot until the
-handshake has restarted, which the core does only after it has seen the
-request low. Counts then read from zero.
+fabric domain runs on, and the status handshake, whose core side has no reset,
+runs on as well, so status reads show zeros from at most 32 ``clk_fabric``
+cycles after edge e0 + 2.
 
 The reset also clears the batch period and memory-wait counts, their published
 values and the batch field (section 3.6). A batch that the reset cuts off never
@@ -776,8 +776,7 @@ finishes, and the next interval starts after the first ID transferred after the
 reset. Each STAT read returns one status copy, either the last copy taken
 before edge e0 + 2 or a later one, never a mix of the two. A read of
 STAT_PERIOD in the first cycle after the reset therefore returns either the
-values from before the reset or zeros. Zeros are shown from at most 32
-``clk_fabric`` cycles after edge e0 + 2. The STAT_WAIT capture is in the fabric
+values from before the reset or zeros. The STAT_WAIT capture is in the fabric
 domain and keeps its value until the next STAT_PERIOD read.
 
 ``east_pool_last`` and ``east_pool_avail`` are registers that take their reset

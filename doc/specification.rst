@@ -746,9 +746,10 @@ The status handshake runs without a break. The core loads the held data
 register with its counters (batches, dropped IDs, stale beats, ignored
 strobes, framing errors and, from release 1.1, the last batch's period, wait
 and number) and raises the acknowledge, and the fabric copies the
-data when it sees the acknowledge. After a reset of either side, that side
-starts a new handshake only after it has seen the other side's signal low
-through its synchronizer.
+data when it sees the acknowledge. The core side has no reset, so the
+handshake runs on through a core reset (Invar-EMB Interface, section 6.1).
+After a fabric reset the fabric starts a new handshake only after it has seen
+the acknowledge low through its synchronizer in eight consecutive cycles.
 
 Each crossing path is bounded to one period of the receiving clock (1.111 ns
 into the core, 2.5 ns into the fabric) and has no hold check. A descriptor
