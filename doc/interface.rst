@@ -308,7 +308,8 @@ beat 0 first. The address of beat b of row r of table t is
 
 and lane j of the data is element 16b + j of the row's gradient sum as an FP32
 value. Each write is an add in memory of the 64 bytes that it carries. The
-block issues the writes of one batch to distinct addresses. Writes of later
+block issues the writes of one batch to distinct addresses, unless two tables'
+scatter-add regions overlap. Writes of later
 batches follow those of earlier batches on the same link, and the order in
 which memory applies them is outside the block.
 
