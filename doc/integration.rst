@@ -439,13 +439,32 @@ The scan ports and their levels in each mode are listed below.
      - data
      - Chain outputs
 
-The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,895
-flops each, 15,160 scan flops in all. The scan shift simulation of the final
-netlist shifted a pattern through every chain to ``scan_out`` (run r13). The
-netlist holds one lockup latch (``scan_lockup_7``), where a chain passes from
-``clk_core`` flops to ``clk_fabric`` flops (sign-off ``structure`` check, run
-r13). The core reset synchronizer and the synchronizer stages of the
-clock-domain crossings are not on the chains.
+The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, whose
+length depends on the release, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Release
+     - Flops a chain
+     - Scan flops
+     - Run
+   * - 1.0
+     - 1,895
+     - 15,160
+     - r13, r14
+   * - 1.1
+     - 1,922
+     - 15,376
+     - r17
+
+The scan shift simulation of each release's final netlist shifted a pattern
+through every chain to ``scan_out`` (runs r13 and r17). The netlist holds one
+lockup latch (``scan_lockup_7``), where a chain passes from ``clk_core`` flops
+to ``clk_fabric`` flops (sign-off ``structure`` check, run r13). The core
+reset synchronizer and the synchronizer stages of the clock-domain crossings
+are not on the chains.
 
 In ``shift`` the external delay of ``scan_in`` and ``scan_out`` is 2.5 ns
 against the 10 ns period. Shift mode has 4.44 ns of setup slack at SS and
@@ -924,7 +943,8 @@ means.
 
 Release 1.1 adds the STAT_PERIOD and STAT_WAIT registers (Invar-EMB
 Interface, section 3.6; software sequence in section 4.5 here) by a
-functional ECO on release 1.0's routed database. Its ports, pins, pin order,
+functional ECO on release 1.0's routed database, and its scan chains are
+longer (section 7). Its ports, pins, pin order,
 outline and the placement of every release 1.0 cell are unchanged, except
 the 134 cells of the old AHB read-data logic, which the ECO removes; the
 supply straps on M8 and M9 are unchanged too (sign-off ``frozen``, run r17).

@@ -765,9 +765,9 @@ the bound.
 
 There are two modes, which sign-off and the SDC files call ``func``
 (``scan_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). Full scan uses 8
-chains balanced to one flop, shifted at 100 MHz. The scan netlist has 15,091
-scan flops and keeps the 10 synchronizer flops plain (scan stage of run r03),
-so a chain holds 1,886 or 1,887 flops. A chain may change domain once,
+chains balanced to one flop, shifted at 100 MHz. The scan netlist of the frozen
+RTL has 15,160 scan flops, 1,895 in each chain, and keeps the 10 synchronizer
+flops plain (runs r13 and r14). A chain may change domain once,
 through a lockup latch. The core reset synchronizer and the synchronizer stages
 of the crossings stay off the chains. ``scan_out`` is tied low in the RTL, and
 the flow stitches the chains.
