@@ -601,10 +601,12 @@ macro, BUFx4 for a gate, with the gate itself sized to x4), and hung on
 the tap of the finished tree whose arrival comes nearest its target. A
 gate's target is the register mean, so that the registers behind it are
 level with the ungated ones. A macro's target is 30 ps ahead of the
-register mean, which buys hold at its inputs from the slack of its read
-paths (section 9.4). The targets are set on SS arrivals at the tree stage,
-where the gated registers came out -4.8 to +17.0 ps from the mean and the
-macros 10.8 to 49.5 ps ahead of it (``6_cts_schedule.txt``).
+register mean, which buys hold at its inputs (section 9.4) at the cost of
+30 ps of setup slack on the paths into the macro (address, enables and
+write data), while its read paths gain 30 ps. The targets are set on SS
+arrivals at the tree stage, where the gated registers came out -4.8 to
++17.0 ps from the mean and the macros 10.8 to 49.5 ps ahead of it
+(``6_cts_schedule.txt``).
 
 On the routed block the clock report gives the figures below: late
 arrivals at the register clock pins, from the clock port, with the 5%
@@ -880,9 +882,10 @@ add stage is held to about 20 gate levels.
      - 240
      - 836
 
-The add stages set the loop. The macro read stage has the slack that pays for
-the early macro clock of section 9.4. Because each slice sits at the pin edge
-of its macro, the loop's wires stay short.
+The add stages set the loop. The early macro clock of section 9.4 gives its
+30 ps to the macro read stage and takes them from the macro write stage, which
+has the slack. Because each slice sits at the pin edge of its macro, the
+loop's wires stay short.
 
 9.3 Drain read
 --------------

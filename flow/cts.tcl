@@ -277,10 +277,10 @@ estimate_parasitics -placement
 
 # Gated registers are brought level with the ungated ones, and macro
 # clock pins are hung 30 ps ahead of the registers, which buys hold at
-# the macro inputs from the slack of the macro read paths. The delay
-# below the buffer of a held sink (for a gate, the gate and its own
-# tree) is measured where the first pass hung it, and the second pass
-# hangs it again with that delay.
+# the macro inputs with setup slack of the paths into the macros. The
+# delay below the buffer of a held sink (for a gate, the gate and its
+# own tree) is measured where the first pass hung it, and the second
+# pass hangs it again with that delay.
 set macro_lead 30.0
 
 foreach clock $clocks {
