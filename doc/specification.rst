@@ -1253,7 +1253,9 @@ The macros fit this outline as follows. Down the west side the north band
 centre the north band and two rows of partial-sum macros (2 x 33.6 um) take
 109.2 um, which leaves 34.4 um for the channel between the rows and the cells
 south of them. Along the north edge the two sort buffer pairs and the dedup map
-pair, each a facing pair with a 14 um channel, take 125.6 um of the 287.28 um.
+pair, each a facing pair with a 19.98 um channel that the site grid widens to
+about 20.0 um, take 143.6 um of the 287.28 um east of the 37.8 um left for the
+sorter.
 
 10.2 Placement
 --------------
