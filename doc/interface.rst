@@ -262,7 +262,9 @@ pass of a batch is bit 63 of its first ID, and the pass bit of the other IDs
 is ignored, as are bits 62:41.
 
 An ID is dropped and counted in STAT_BATCH.dropped when its table's descriptor
-has valid at 0 or its row is not below the table's row count. A batch whose IDs
+has valid at 0 or its row is not below the table's row count. It is counted
+when it leaves the ingress for the sorter, up to a batch period after its
+transfer and before its batch finishes. A batch whose IDs
 are all dropped still takes its turn. A forward batch then gives 128 pooled
 beats of zero on its strobe, and a backward batch takes 128 gradient beats and
 issues no scatter-add. A sample that no kept ID names gives pooled beats of
