@@ -394,7 +394,7 @@ When all 128 beats are in and the batch owns the dedup map, the adder array
 walks the map. For each unique row it reads entries {sample, 0} to
 {sample, 3} of each of the row's IDs in sorted order, one entry a cycle, and
 keeps one running sum per beat. The first gradient of each beat is taken as it
-is, with a subnormal flushed to zero, and each later one is added. A beat's
+is (section 5), and each later one is added. A beat's
 next operand arrives four cycles after its last, and the three add stages
 finish in time. The four sums then leave as four scatter-add writes, beat 0
 first. The valid map is cleared after the last gradient read, before the buffer
@@ -458,7 +458,8 @@ below hold in each lane.
    * - Backward order
      - Unique rows in map order. Within a row, its IDs in sorted order. The
        first gradient of each beat is taken as it is (a subnormal flushed to
-       zero, a NaN passed unchanged) and the others are added.
+       zero of the same sign, a NaN passed unchanged with its sign and
+       payload) and the others are added.
    * - Unwritten entry
      - Reads +0.0.
 
