@@ -274,8 +274,8 @@ and no transfer is taken. The reset clears CTRL.enable, the pending enable and
 the status copies, and keeps the descriptors. The core sees the enable fall
 within three core cycles and takes no new ID, also inside a batch. It finishes
 the batches that it holds with the descriptors unchanged, and its counters are
-not cleared. A transfer whose address phase is in the first cycle after
-``ahb_hresetn`` rises is taken normally.
+not cleared. A transfer whose address phase is in the first cycle in which
+``ahb_hresetn`` is high is taken normally.
 
 4 Software
 ==========

@@ -828,8 +828,8 @@ after the reset needs at least eight ``clk_fabric`` cycles with the acknowledge
 low. A read of STAT_PERIOD after the next refresh returns the core's last
 published period and batch again.
 
-A transfer whose address phase is in the first cycle after ``ahb_hresetn``
-rises is taken normally. A write to CTRL takes effect, a read returns its data
+A transfer whose address phase is in the first cycle in which ``ahb_hresetn``
+is high is taken normally. A write to CTRL takes effect, a read returns its data
 at the end of its data phase, and a descriptor write is refused while
 STATUS.active is 1.
 

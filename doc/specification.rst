@@ -688,7 +688,8 @@ port.
 
 ``ahb_hresetn`` is the AHB-Lite HRESETn. Its release is synchronous to
 ``clk_fabric``, so the fabric domain uses it directly as its synchronous reset
-and takes a transfer in the first cycle after it. ``ahb_hreadyout`` is high
+and takes a transfer whose address phase is in the first cycle in which
+``ahb_hresetn`` is high. ``ahb_hreadyout`` is high
 during reset, and the ready outputs of the core are low during the core reset.
 Descriptors and synchronizer flops have no reset.
 
