@@ -319,10 +319,20 @@ which memory applies them is outside the block.
 ----------------------------------
 
 ``east_drain_strobe`` is sampled at each rising edge of ``clk_core``, and each
-cycle in which it is high counts as one strobe. ``east_pool_avail`` rises in the
-first cycle A in which a forward batch's sums are complete, and is high from A
+cycle in which it is high counts as one strobe. ``east_pool_avail`` rises in
+the first cycle A in which a forward batch's sums are complete, which is cycle
+s + 4n + 7 with s and n of the batch's last row (below), and is high from A
 until the cycle before that batch's first pooled beat. It is low in all other
 cycles.
+
+The rows of a forward batch are added in the order in which their fourth beats
+arrive, a row of n IDs in the 4n cycles from cycle s. For a row whose fourth
+beat is on ``west_rrsp`` in cycle p, s is the latest of p + 3, G + 2 and the
+cycle after the adds of the row before it, where G is the cycle in which the
+batch just ahead in ID-link order, if any, gives the partial-sum buffer up
+(section 2.7). A last row of n IDs whose adds start in cycle p + 3 therefore
+gives A = p + 10 + 4n. Each beat that arrives on ``west_rrsp`` while adds run
+can delay them, and A, by one cycle.
 
 The block holds at most one strobe. Let S be the cycle of the strobe that
 starts a drain and T the later of S and A. The first beat is driven in cycle
@@ -344,9 +354,12 @@ previous drain.
 
 ``east_grad_ready`` is high only while the core is out of reset and re-armed,
 the partial-sum buffer is free, and the next batch in ID-link order is a
-backward batch whose gradients are not all in. It does not depend on the
-enable otherwise, so a backward batch that the core holds can finish after the
-enable is cleared.
+backward batch whose gradients are not all in. For a backward batch whose first
+ID is transferred in cycle t, it rises in the latest of cycle t + 3 and, for the
+batch just ahead in ID-link order, cycle L + 2 after its ``east_pool_last`` beat
+L if that is a forward batch, or cycle F + 4 after its finish F if that is a
+backward batch (section 2.7). It does not depend on the enable otherwise, so a
+backward batch that the core holds can finish after the enable is cleared.
 
 A backward batch takes 128 beats. Beat 4s + b carries beat b of sample s and
 ``east_grad_last`` is high with beat 127. A last flag on another beat, or a
