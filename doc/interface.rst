@@ -637,15 +637,20 @@ holds in it:
 
 * ``west_rreq_valid`` is high and ``west_rreq_ready`` is low,
 * ``west_sadd_valid`` is high and ``west_sadd_ready`` is low,
-* translation holds a forward row read that it would issue in this cycle (its
-  first ID of a row, the read hold-off after a core reset over, and the request
-  register free), no staging row is free, and no completed row is waiting for
-  the adder array.
+* the batch whose rows are read is a forward batch with a unique row still to
+  read, the read hold-off after a core reset is over, all 32 staging rows are
+  taken, and no completed row waits for its adds.
 
-A cycle counts once however many of these hold. The last condition is not seen
-at the ports. It leaves out a full staging buffer whose rows have returned and
-wait for the adder array, as happens while a held drain strobe keeps the
-partial-sum buffer with the batch ahead. STAT_WAIT.wait is never larger than
+A cycle counts once however many of these hold. A staging row is taken from the
+cycle in which its read is first valid on ``west_rreq`` until its adds end, and
+a completed row waits from the second cycle after its fourth beat until its
+adds start (section 2.5). The last condition therefore leaves out a full
+staging buffer whose rows have returned and wait for the adder array, as
+happens while the batch ahead keeps the partial-sum buffer. Translation comes
+to the next row only after it has passed the other IDs of the row read before,
+so a stretch of the last condition can start later than the ports show, by up
+to twice the number of IDs of that row. A stretch also ends later by the cycles
+that returned beats add to the adds. STAT_WAIT.wait is never larger than
 STAT_PERIOD.period.
 
 Both counts saturate at 65,535 and stay there until the batch finishes, so
