@@ -731,6 +731,9 @@ is two stages of ``emb_sync``, which stay off the scan chains.
    * - ``core_active``
      - core to fabric
      - Synchronizer with no reset
+   * - Enable return (``u_control.enable_ack``)
+     - core to fabric
+     - Register with no reset into the synchronizer ``u_ahb_slave.u_ack_sync``
    * - Status acknowledge
      - core to fabric
      - Synchronizer, four-phase handshake
