@@ -576,9 +576,21 @@ the following holds:
 * CTRL.enable is 1,
 * STATUS.active is 1,
 * an enable set by software is pending, from the write that sets CTRL.enable
-  from 0 to 1 until STATUS.active has been seen at 1,
+  from 0 to 1 until the enable has come back from the core's synchronizer,
 * CTRL.enable has fallen less than four ``clk_fabric`` cycles ago, by a write
   or by a fabric reset.
+
+The core sends its synchronized enable back through a register and a two-stage
+synchronizer in the fabric, none of which has a reset, so the return also runs
+while the core is in reset. The enable comes back at most six ``clk_fabric``
+cycles after the edge at which the write that sets it is taken, and the pending
+enable ends with the first cycle in which the returned enable is 1 and no write
+to CTRL starts its data phase. An enable that the next transfer clears can come
+back for one cycle only, and a write to CTRL whose data phase starts in that
+cycle then leaves the enable pending until it is set again. Otherwise the
+pending enable ends no later than four ``clk_fabric`` cycles after the enable
+falls, so with STATUS.active at 0 the lock falls four cycles after the enable
+falls.
 
 The lock is judged with the effect of all earlier transfers, so a descriptor
 write that directly follows the write that sets the enable gets ERROR. Writes

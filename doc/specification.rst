@@ -743,11 +743,12 @@ is two stages of ``emb_sync``, which stay off the scan chains.
 
 ``core_active`` is a register that is high while the synchronized enable is
 high or the core is busy. It is computed from next-state values so that it
-does not fall for a cycle between the two. The fabric refuses a descriptor
-write while the enable is set, while it sees ``core_active`` high, while an
-enable that it has just set has not yet been seen as ``core_active``, and for
-four fabric cycles after the enable falls. The descriptors are therefore still
-whenever the core can read them.
+does not fall for a cycle between the two. The enable return is the core's
+synchronized enable registered once, and it runs on through a core reset. The
+fabric refuses a descriptor write while the enable is set, while it sees
+``core_active`` high, while an enable that it has just set has not yet come
+back through the enable return, and for four fabric cycles after the enable
+falls. The descriptors are therefore still whenever the core can read them.
 
 The status handshake runs without a break. The core loads the held data
 register with its counters (batches, dropped IDs, stale beats, ignored
