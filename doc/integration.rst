@@ -262,8 +262,9 @@ the others, and the pooled rows of an interrupted drain are incomplete.
 After the reset ends, no read is issued for 1,024 core cycles, and beats of
 the abandoned reads are dropped and counted as stale. The ID and gradient
 links stay closed until the core has seen the enable low and then high
-(section 4.3). The fabric domain runs on, and status reads return the last
-snapshot until the status handshake has restarted.
+(section 4.3). The fabric domain and the status handshake run on, so status
+reads show zeros from at most 32 ``clk_fabric`` cycles after the core registers
+take their reset values (Invar-EMB Interface, section 6.1).
 
 3.4 Fabric reset alone
 ----------------------
@@ -273,8 +274,8 @@ and no transfer is taken. The reset clears CTRL.enable, the pending enable and
 the status copies, and keeps the descriptors. The core sees the enable fall
 within three core cycles and takes no new ID, also inside a batch. It finishes
 the batches that it holds with the descriptors unchanged, and its counters are
-not cleared. A transfer whose address phase is in the first cycle after
-``ahb_hresetn`` rises is taken normally.
+not cleared. A transfer whose address phase is in the first cycle in which
+``ahb_hresetn`` is high is taken normally.
 
 4 Software
 ==========
@@ -301,13 +302,22 @@ The enable must not be set before all 16 descriptors are written.
 
 Descriptor writes are refused with an AHB ERROR, and change nothing, while
 STATUS.lock is 1. The lock is set while CTRL.enable is 1, while STATUS.active
-is 1, while an enable that software has set is not yet seen as active, and for
-four ``clk_fabric`` cycles after the enable falls. A descriptor write that
-directly follows the write that sets the enable therefore gets ERROR. To change
-a descriptor, software clears CTRL.enable, waits until STATUS.lock reads 0,
-writes the descriptor and sets CTRL.enable again. The lock stays set until the
-core has finished all batches that it holds, so the enable should be cleared
-at a batch boundary of the ID link. Writes to CTRL are always taken.
+is 1, while an enable that software has set has not yet come back from the
+core's synchronizer, and for four ``clk_fabric`` cycles after the enable falls
+(Invar-EMB Interface, section 3.4). The enable comes back within six
+``clk_fabric`` cycles of the write that sets it, also while the core is in
+reset, so the lock falls four ``clk_fabric`` cycles after the enable falls, or
+when STATUS.active falls if that is later, whatever the core reset has done. A
+descriptor write that directly follows the write that sets the enable
+therefore gets ERROR. To change a descriptor, software clears CTRL.enable,
+waits until STATUS.lock reads 0, writes the descriptor and sets CTRL.enable
+again. Software that clears the enable in the transfer right after the one that
+set it must not write CTRL again until four ``clk_fabric`` cycles after the
+clearing write is taken, since an earlier write to CTRL can leave the enable
+pending and the lock set until the enable is set again. The lock stays
+set until the core has finished all batches that it holds, so the enable
+should be cleared at a batch boundary of the ID link. Writes to CTRL are always
+taken.
 
 4.3 After a core reset
 ----------------------
@@ -349,10 +359,10 @@ difference shows a slow memory network, and one without such a wait points at
 the ID source or the tensor core. A batch field of 0 with a period of 0 means
 that no batch has finished since the core reset.
 
-A core reset clears the counts, and the status copies show zeros within 32
-``clk_fabric`` cycles. A read just after a core reset may still return the
-figures of a batch finished before it, with its old number. A fabric reset
-clears the copies and the capture, and a read returns 0 until the next refresh.
+A core reset clears the counts (section 3.3). A read just after a core reset
+may still return the figures of a batch finished before it, with its old
+number. A fabric reset clears the copies and the capture, and a read returns 0
+until the next refresh.
 
 5 Tensor core
 =============
@@ -438,13 +448,32 @@ The scan ports and their levels in each mode are listed below.
      - data
      - Chain outputs
 
-The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,895
-flops each, 15,160 scan flops in all. The scan shift simulation of the final
-netlist shifted a pattern through every chain to ``scan_out`` (run r13). The
-netlist holds one lockup latch (``scan_lockup_7``), where a chain passes from
-``clk_core`` flops to ``clk_fabric`` flops (sign-off ``structure`` check, run
-r13). The core reset synchronizer and the synchronizer stages of the
-clock-domain crossings are not on the chains.
+The block has 8 full-scan chains, ``scan_in[i]`` to ``scan_out[i]``, whose
+length depends on the release, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Release
+     - Flops a chain
+     - Scan flops
+     - Run
+   * - 1.0
+     - 1,895
+     - 15,160
+     - r13, r14
+   * - 1.1
+     - 1,922
+     - 15,376
+     - r17
+
+The scan shift simulation of each release's final netlist shifted a pattern
+through every chain to ``scan_out`` (runs r13 and r17). The netlist holds one
+lockup latch (``scan_lockup_7``), where a chain passes from ``clk_core`` flops
+to ``clk_fabric`` flops (sign-off ``structure`` check, run r13). The core
+reset synchronizer and the synchronizer stages of the clock-domain crossings
+are not on the chains.
 
 In ``shift`` the external delay of ``scan_in`` and ``scan_out`` is 2.5 ns
 against the 10 ns period. Shift mode has 4.44 ns of setup slack at SS and
@@ -923,7 +952,8 @@ means.
 
 Release 1.1 adds the STAT_PERIOD and STAT_WAIT registers (Invar-EMB
 Interface, section 3.6; software sequence in section 4.5 here) by a
-functional ECO on release 1.0's routed database. Its ports, pins, pin order,
+functional ECO on release 1.0's routed database, and its scan chains are
+longer (section 7). Its ports, pins, pin order,
 outline and the placement of every release 1.0 cell are unchanged, except
 the 134 cells of the old AHB read-data logic, which the ECO removes; the
 supply straps on M8 and M9 are unchanged too (sign-off ``frozen``, run r17).

@@ -262,7 +262,9 @@ pass of a batch is bit 63 of its first ID, and the pass bit of the other IDs
 is ignored, as are bits 62:41.
 
 An ID is dropped and counted in STAT_BATCH.dropped when its table's descriptor
-has valid at 0 or its row is not below the table's row count. A batch whose IDs
+has valid at 0 or its row is not below the table's row count. It is counted
+when it leaves the ingress for the sorter, up to a batch period after its
+transfer and before its batch finishes. A batch whose IDs
 are all dropped still takes its turn. A forward batch then gives 128 pooled
 beats of zero on its strobe, and a backward batch takes 128 gradient beats and
 issues no scatter-add. A sample that no kept ID names gives pooled beats of
@@ -308,7 +310,8 @@ beat 0 first. The address of beat b of row r of table t is
 
 and lane j of the data is element 16b + j of the row's gradient sum as an FP32
 value. Each write is an add in memory of the 64 bytes that it carries. The
-block issues the writes of one batch to distinct addresses. Writes of later
+block issues the writes of one batch to distinct addresses, unless two tables'
+scatter-add regions overlap. Writes of later
 batches follow those of earlier batches on the same link, and the order in
 which memory applies them is outside the block.
 
@@ -316,10 +319,20 @@ which memory applies them is outside the block.
 ----------------------------------
 
 ``east_drain_strobe`` is sampled at each rising edge of ``clk_core``, and each
-cycle in which it is high counts as one strobe. ``east_pool_avail`` rises in the
-first cycle A in which a forward batch's sums are complete, and is high from A
+cycle in which it is high counts as one strobe. ``east_pool_avail`` rises in
+the first cycle A in which a forward batch's sums are complete, which is cycle
+s + 4n + 7 with s and n of the batch's last row (below), and is high from A
 until the cycle before that batch's first pooled beat. It is low in all other
 cycles.
+
+The rows of a forward batch are added in the order in which their fourth beats
+arrive, a row of n IDs in the 4n cycles from cycle s. For a row whose fourth
+beat is on ``west_rrsp`` in cycle p, s is the latest of p + 3, G + 2 and the
+cycle after the adds of the row before it, where G is the cycle in which the
+batch just ahead in ID-link order, if any, gives the partial-sum buffer up
+(section 2.7). A last row of n IDs whose adds start in cycle p + 3 therefore
+gives A = p + 10 + 4n. Each beat that arrives on ``west_rrsp`` while adds run
+can delay them, and A, by one cycle.
 
 The block holds at most one strobe. Let S be the cycle of the strobe that
 starts a drain and T the later of S and A. The first beat is driven in cycle
@@ -341,9 +354,12 @@ previous drain.
 
 ``east_grad_ready`` is high only while the core is out of reset and re-armed,
 the partial-sum buffer is free, and the next batch in ID-link order is a
-backward batch whose gradients are not all in. It does not depend on the
-enable otherwise, so a backward batch that the core holds can finish after the
-enable is cleared.
+backward batch whose gradients are not all in. For a backward batch whose first
+ID is transferred in cycle t, it rises in the latest of cycle t + 3 and, for the
+batch just ahead in ID-link order, cycle L + 2 after its ``east_pool_last`` beat
+L if that is a forward batch, or cycle F + 4 after its finish F if that is a
+backward batch (section 2.7). It does not depend on the enable otherwise, so a
+backward batch that the core holds can finish after the enable is cleared.
 
 A backward batch takes 128 beats. Beat 4s + b carries beat b of sample s and
 ``east_grad_last`` is high with beat 127. A last flag on another beat, or a
@@ -356,8 +372,8 @@ transfer. The gradients of samples that no kept ID names are taken and unused.
 
 The partial-sum buffer is given to batches in the order in which their first
 IDs were transferred on the ID link. A forward batch gives it up at
-``east_pool_last`` of its drain, and a backward batch when its last scatter-add
-is transferred. The tensor core must drain forward batches and send gradients
+``east_pool_last`` of its drain, and a backward batch when it finishes (below).
+The tensor core must drain forward batches and send gradients
 in ID-link order. With IDs sent as F1, F2, B1, for example, B1's gradients are
 taken only after F2 has been drained, so the strobe for F2 must not wait for
 anything of B1.
@@ -560,9 +576,21 @@ the following holds:
 * CTRL.enable is 1,
 * STATUS.active is 1,
 * an enable set by software is pending, from the write that sets CTRL.enable
-  from 0 to 1 until STATUS.active has been seen at 1,
+  from 0 to 1 until the enable has come back from the core's synchronizer,
 * CTRL.enable has fallen less than four ``clk_fabric`` cycles ago, by a write
   or by a fabric reset.
+
+The core sends its synchronized enable back through a register and a two-stage
+synchronizer in the fabric, none of which has a reset, so the return also runs
+while the core is in reset. The enable comes back at most six ``clk_fabric``
+cycles after the edge at which the write that sets it is taken, and the pending
+enable ends with the first cycle in which the returned enable is 1 and no write
+to CTRL starts its data phase. An enable that the next transfer clears can come
+back for one cycle only, and a write to CTRL whose data phase starts in that
+cycle then leaves the enable pending until it is set again. Otherwise the
+pending enable ends no later than four ``clk_fabric`` cycles after the enable
+falls, so with STATUS.active at 0 the lock falls four cycles after the enable
+falls.
 
 The lock is judged with the effect of all earlier transfers, so a descriptor
 write that directly follows the write that sets the enable gets ERROR. Writes
@@ -621,15 +649,20 @@ holds in it:
 
 * ``west_rreq_valid`` is high and ``west_rreq_ready`` is low,
 * ``west_sadd_valid`` is high and ``west_sadd_ready`` is low,
-* translation holds a forward row read that it would issue in this cycle (its
-  first ID of a row, the read hold-off after a core reset over, and the request
-  register free), no staging row is free, and no completed row is waiting for
-  the adder array.
+* the batch whose rows are read is a forward batch with a unique row still to
+  read, the read hold-off after a core reset is over, all 32 staging rows are
+  taken, and no completed row waits for its adds.
 
-A cycle counts once however many of these hold. The last condition is not seen
-at the ports. It leaves out a full staging buffer whose rows have returned and
-wait for the adder array, as happens while a held drain strobe keeps the
-partial-sum buffer with the batch ahead. STAT_WAIT.wait is never larger than
+A cycle counts once however many of these hold. A staging row is taken from the
+cycle in which its read is first valid on ``west_rreq`` until its adds end, and
+a completed row waits from the second cycle after its fourth beat until its
+adds start (section 2.5). The last condition therefore leaves out a full
+staging buffer whose rows have returned and wait for the adder array, as
+happens while the batch ahead keeps the partial-sum buffer. Translation comes
+to the next row only after it has passed the other IDs of the row read before,
+so a stretch of the last condition can start later than the ports show, by up
+to twice the number of IDs of that row. A stretch also ends later by the cycles
+that returned beats add to the adds. STAT_WAIT.wait is never larger than
 STAT_PERIOD.period.
 
 Both counts saturate at 65,535 and stay there until the batch finishes, so
@@ -766,9 +799,9 @@ While the core reset is in force, the ports behave as listed below.
 A core reset abandons all batches that the core holds, in any state, and clears
 the counters. Memory may have applied some of the four writes of a row and not
 the others, and pooled rows of an interrupted drain are incomplete. The
-fabric domain runs on. Status reads return the last snapshot until the
-handshake has restarted, which the core does only after it has seen the
-request low. Counts then read from zero.
+fabric domain runs on, and the status handshake, whose core side has no reset,
+runs on as well, so status reads show zeros from at most 32 ``clk_fabric``
+cycles after edge e0 + 2.
 
 The reset also clears the batch period and memory-wait counts, their published
 values and the batch field (section 3.6). A batch that the reset cuts off never
@@ -776,8 +809,7 @@ finishes, and the next interval starts after the first ID transferred after the
 reset. Each STAT read returns one status copy, either the last copy taken
 before edge e0 + 2 or a later one, never a mix of the two. A read of
 STAT_PERIOD in the first cycle after the reset therefore returns either the
-values from before the reset or zeros. Zeros are shown from at most 32
-``clk_fabric`` cycles after edge e0 + 2. The STAT_WAIT capture is in the fabric
+values from before the reset or zeros. The STAT_WAIT capture is in the fabric
 domain and keeps its value until the next STAT_PERIOD read.
 
 ``east_pool_last`` and ``east_pool_avail`` are registers that take their reset
@@ -826,8 +858,8 @@ after the reset needs at least eight ``clk_fabric`` cycles with the acknowledge
 low. A read of STAT_PERIOD after the next refresh returns the core's last
 published period and batch again.
 
-A transfer whose address phase is in the first cycle after ``ahb_hresetn``
-rises is taken normally. A write to CTRL takes effect, a read returns its data
+A transfer whose address phase is in the first cycle in which ``ahb_hresetn``
+is high is taken normally. A write to CTRL takes effect, a read returns its data
 at the end of its data phase, and a descriptor write is refused while
 STATUS.active is 1.
 

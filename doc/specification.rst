@@ -394,7 +394,7 @@ When all 128 beats are in and the batch owns the dedup map, the adder array
 walks the map. For each unique row it reads entries {sample, 0} to
 {sample, 3} of each of the row's IDs in sorted order, one entry a cycle, and
 keeps one running sum per beat. The first gradient of each beat is taken as it
-is, with a subnormal flushed to zero, and each later one is added. A beat's
+is (section 5), and each later one is added. A beat's
 next operand arrives four cycles after its last, and the three add stages
 finish in time. The four sums then leave as four scatter-add writes, beat 0
 first. The valid map is cleared after the last gradient read, before the buffer
@@ -458,7 +458,8 @@ below hold in each lane.
    * - Backward order
      - Unique rows in map order. Within a row, its IDs in sorted order. The
        first gradient of each beat is taken as it is (a subnormal flushed to
-       zero, a NaN passed unchanged) and the others are added.
+       zero of the same sign, a NaN passed unchanged with its sign and
+       payload) and the others are added.
    * - Unwritten entry
      - Reads +0.0.
 
@@ -601,10 +602,12 @@ macro, BUFx4 for a gate, with the gate itself sized to x4), and hung on
 the tap of the finished tree whose arrival comes nearest its target. A
 gate's target is the register mean, so that the registers behind it are
 level with the ungated ones. A macro's target is 30 ps ahead of the
-register mean, which buys hold at its inputs from the slack of its read
-paths (section 9.4). The targets are set on SS arrivals at the tree stage,
-where the gated registers came out -4.8 to +17.0 ps from the mean and the
-macros 10.8 to 49.5 ps ahead of it (``6_cts_schedule.txt``).
+register mean, which buys hold at its inputs (section 9.4) at the cost of
+30 ps of setup slack on the paths into the macro (address, enables and
+write data), while its read paths gain 30 ps. The targets are set on SS
+arrivals at the tree stage, where the gated registers came out -4.8 to
++17.0 ps from the mean and the macros 10.8 to 49.5 ps ahead of it
+(``6_cts_schedule.txt``).
 
 On the routed block the clock report gives the figures below: late
 arrivals at the register clock pins, from the clock port, with the 5%
@@ -685,7 +688,8 @@ port.
 
 ``ahb_hresetn`` is the AHB-Lite HRESETn. Its release is synchronous to
 ``clk_fabric``, so the fabric domain uses it directly as its synchronous reset
-and takes a transfer in the first cycle after it. ``ahb_hreadyout`` is high
+and takes a transfer whose address phase is in the first cycle in which
+``ahb_hresetn`` is high. ``ahb_hreadyout`` is high
 during reset, and the ready outputs of the core are low during the core reset.
 Descriptors and synchronizer flops have no reset.
 
@@ -727,6 +731,9 @@ is two stages of ``emb_sync``, which stay off the scan chains.
    * - ``core_active``
      - core to fabric
      - Synchronizer with no reset
+   * - Enable return (``u_control.enable_ack``)
+     - core to fabric
+     - Register with no reset into the synchronizer ``u_ahb_slave.u_ack_sync``
    * - Status acknowledge
      - core to fabric
      - Synchronizer, four-phase handshake
@@ -736,19 +743,21 @@ is two stages of ``emb_sync``, which stay off the scan chains.
 
 ``core_active`` is a register that is high while the synchronized enable is
 high or the core is busy. It is computed from next-state values so that it
-does not fall for a cycle between the two. The fabric refuses a descriptor
-write while the enable is set, while it sees ``core_active`` high, while an
-enable that it has just set has not yet been seen as ``core_active``, and for
-four fabric cycles after the enable falls. The descriptors are therefore still
-whenever the core can read them.
+does not fall for a cycle between the two. The enable return is the core's
+synchronized enable registered once, and it runs on through a core reset. The
+fabric refuses a descriptor write while the enable is set, while it sees
+``core_active`` high, while an enable that it has just set has not yet come
+back through the enable return, and for four fabric cycles after the enable
+falls. The descriptors are therefore still whenever the core can read them.
 
 The status handshake runs without a break. The core loads the held data
 register with its counters (batches, dropped IDs, stale beats, ignored
 strobes, framing errors and, from release 1.1, the last batch's period, wait
 and number) and raises the acknowledge, and the fabric copies the
-data when it sees the acknowledge. After a reset of either side, that side
-starts a new handshake only after it has seen the other side's signal low
-through its synchronizer.
+data when it sees the acknowledge. The core side has no reset, so the
+handshake runs on through a core reset (Invar-EMB Interface, section 6.1).
+After a fabric reset the fabric starts a new handshake only after it has seen
+the acknowledge low through its synchronizer in eight consecutive cycles.
 
 Each crossing path is bounded to one period of the receiving clock (1.111 ns
 into the core, 2.5 ns into the fabric) and has no hold check. A descriptor
@@ -764,9 +773,9 @@ the bound.
 
 There are two modes, which sign-off and the SDC files call ``func``
 (``scan_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). Full scan uses 8
-chains balanced to one flop, shifted at 100 MHz. The scan netlist has 15,091
-scan flops and keeps the 10 synchronizer flops plain (scan stage of run r03),
-so a chain holds 1,886 or 1,887 flops. A chain may change domain once,
+chains balanced to one flop, shifted at 100 MHz. The scan netlist of the frozen
+RTL has 15,160 scan flops, 1,895 in each chain, and keeps the 10 synchronizer
+flops plain (runs r13 and r14). A chain may change domain once,
 through a lockup latch. The core reset synchronizer and the synchronizer stages
 of the crossings stay off the chains. ``scan_out`` is tied low in the RTL, and
 the flow stitches the chains.
@@ -879,9 +888,10 @@ add stage is held to about 20 gate levels.
      - 240
      - 836
 
-The add stages set the loop. The macro read stage has the slack that pays for
-the early macro clock of section 9.4. Because each slice sits at the pin edge
-of its macro, the loop's wires stay short.
+The add stages set the loop. The early macro clock of section 9.4 gives its
+30 ps to the macro read stage and takes them from the macro write stage, which
+has the slack. Because each slice sits at the pin edge of its macro, the
+loop's wires stay short.
 
 9.3 Drain read
 --------------
@@ -1249,7 +1259,9 @@ The macros fit this outline as follows. Down the west side the north band
 centre the north band and two rows of partial-sum macros (2 x 33.6 um) take
 109.2 um, which leaves 34.4 um for the channel between the rows and the cells
 south of them. Along the north edge the two sort buffer pairs and the dedup map
-pair, each a facing pair with a 14 um channel, take 125.6 um of the 287.28 um.
+pair, each a facing pair with a 19.98 um channel that the site grid widens to
+about 20.0 um, take 143.6 um of the 287.28 um east of the 37.8 um left for the
+sorter.
 
 10.2 Placement
 --------------
