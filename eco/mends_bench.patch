@@ -1,0 +1,309 @@
+diff --git a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
+index 49cff20..b13d987 100644
+--- a/tb/invar_emb_tb.sv
++++ b/tb/invar_emb_tb.sv
+@@ -30,6 +30,8 @@ module invar_emb_tb;
+     localparam int BYPASS_ASSERT  = 1;
+     localparam int ROUND_TRIP_MAX = 128;
+     localparam int ENABLE_SLACK   = 8;
++    // lock gone 6 cycles after the clear's address phase (pending enable and four-cycle hold), 2 spare
++    localparam int LOCK_FALL_MAX  = 8;
+     localparam int HELD_MAX       = 4;
+     localparam int READY_LAG      = 0;
+     localparam int STALL_LIMIT    = 40000;
+@@ -453,9 +455,11 @@ module invar_emb_tb;
+     logic [2:0]  ahb_q_size  [AHB_MAX];
+     logic [31:0] ahb_q_rdata [AHB_MAX];
+     logic        ahb_q_error [AHB_MAX];
++    longint      ahb_q_cycle [AHB_MAX];
+     int          ahb_q_count = 0;
+     logic        ahb_prev_ready = 1'b1;
+     logic        ahb_prev_resp  = 1'b0;
++    longint      fabric_cycle   = 0;
+ 
+     function automatic void ahb_queue(input logic write, input logic [11:0] addr,
+                                       input logic [31:0] data, input logic [2:0] size = 3'b010);
+@@ -516,6 +520,7 @@ module invar_emb_tb;
+                 data_index = -1;
+             end
+             if (ready && address_index < ahb_q_count) begin
++                ahb_q_cycle[address_index] = fabric_cycle;
+                 data_index = address_index;
+                 address_index++;
+                 phase_cycles = 0;
+@@ -579,6 +584,7 @@ module invar_emb_tb;
+     int fabric_reset_edges = 0;
+ 
+     always @(posedge clk_fabric) begin
++        fabric_cycle++;
+         if (ahb_hresetn) begin
+             fabric_reset_edges = 0;
+         end else begin
+@@ -1560,7 +1566,7 @@ module invar_emb_tb;
+             if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
+         ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
+ 
+-        // an enable set while the core is in reset stays pending, so the lock holds
++        // an enable pulse inside a core reset leaves no lock behind
+         @(negedge clk_core);
+         core_reset_request = 300;
+         while (!core_in_reset) @(negedge clk_core);
+@@ -1569,15 +1575,17 @@ module invar_emb_tb;
+         ahb_queue(1'b1, REG_CTRL, 32'h0);
+         ahb_run();
+         repeat (8) fabric_edge();
+-        ahb_expect(REG_STATUS, 32'h4, "STATUS with an enable pending in a core reset");
+-        ahb_write(desc_addr(15, 0), 32'h0BAD_0003, 1'b1);
++        ahb_expect(REG_STATUS, 32'h0, "STATUS after an enable pulse in a core reset");
++        ahb_write(desc_addr(15, 0), 32'h600D_0003);
++        ahb_expect(desc_addr(15, 0), 32'h600D_0003, "descriptor written after an enable pulse in a core reset");
++        ahb_write(desc_addr(15, 0), desc_row_base[15]);
+         while (core_in_reset) @(negedge clk_core);
+-        check_status(3'b100, "STATUS with an enable still pending after the core reset");
++        check_status(3'b000, "STATUS after the core reset with the enable pulse");
+         set_enable(1'b1);
+         check_status(3'b111, "STATUS after the enable is set again");
+         set_enable(1'b0);
+         wait_status_idle();
+-        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after a refused write");
++        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor restored after the core reset");
+ 
+         // writes refused while enabled and busy
+         set_enable(1'b1);
+@@ -1649,6 +1657,215 @@ module invar_emb_tb;
+         id_limit = n_batches;
+     endtask
+ 
++    // ---------------------------------------------------------------- enable_in_reset
++    int lock_fall_latest = -1;
++    int lock_fall_cases  = 0;
++    int lock_fell_cases  = 0;
++
++    // STATUS is read back to back from the clearing write until 16 reads
++    // after the core reset ends. Every read from LOCK_FALL_MAX cycles on
++    // must be 0, and a lock that has fallen must stay down. A descriptor
++    // write then gets OKAY and reads back.
++    task automatic check_lock_fall(input string what, input longint cleared);
++        logic [31:0] data;
++        logic [31:0] first_late;
++        logic [31:0] probe;
++        longint      age;
++        longint      first_age;
++        longint      fell_at;
++        int          late;
++        int          judged;
++        int          relocked;
++        int          after;
++        string       faults;
++
++        // status reads
++        late = 0;
++        judged = 0;
++        relocked = 0;
++        after = 0;
++        fell_at = -1;
++        first_age = -1;
++        first_late = '0;
++        while (after < 16) begin
++            if (!core_in_reset) after++;
++            ahb_queue(1'b0, REG_STATUS, '0);
++            ahb_run();
++            data = ahb_q_rdata[0];
++            age = ahb_q_cycle[0] - cleared;
++            if (fell_at >= 0 && data[2]) relocked++;
++            if (fell_at < 0 && !data[2]) fell_at = age;
++            if (age >= LOCK_FALL_MAX) begin
++                judged++;
++                if (data != 32'h0) begin
++                    if (late == 0) begin
++                        first_late = data;
++                        first_age = age;
++                    end
++                    late++;
++                end
++            end
++        end
++        lock_fall_cases++;
++        if (fell_at >= 0) lock_fell_cases++;
++        if (fell_at > lock_fall_latest) lock_fall_latest = int'(fell_at);
++
++        // descriptor write and read back
++        probe = 32'h600D_0000 | 32'(cleared & 16'hFFFF);
++        ahb_queue(1'b1, desc_addr(15, 0), probe);
++        ahb_queue(1'b0, desc_addr(15, 0), '0);
++        ahb_run();
++
++        // one message a case, ages in fabric cycles from the clearing write's address phase
++        faults = "";
++        if (late > 0)
++            faults = {faults, $sformatf("; STATUS %08h at +%0d, and %0d of %0d reads from +%0d not 0",
++                                        first_late, first_age, late, judged, LOCK_FALL_MAX)};
++        if (relocked > 0)
++            faults = {faults, $sformatf("; lock set again in %0d reads after it fell at +%0d", relocked, fell_at)};
++        if (ahb_q_error[0])
++            faults = {faults, "; descriptor write got ERROR"};
++        else if (ahb_q_rdata[1] != probe)
++            faults = {faults, $sformatf("; descriptor reads %08h after writing %08h", ahb_q_rdata[1], probe)};
++        if (faults != "") fail({what, ": ", faults.substr(2, faults.len() - 1)});
++        if (!ahb_q_error[0]) ahb_write(desc_addr(15, 0), desc_row_base[15]);
++
++        // a stuck lock is cleared by the enable with the core running, so the next case stands alone
++        if (data[2]) begin
++            set_enable(1'b1);
++            set_enable(1'b0);
++            wait_status_idle();
++        end
++    endtask
++
++    // While the batch is held every STATUS read must show the lock, and
++    // from LOCK_FALL_MAX cycles after the clear also active. A descriptor
++    // write halfway must get ERROR.
++    task automatic check_lock_held(input string what, input longint cleared, input int reads);
++        logic [31:0] data;
++        longint      age;
++        int          wrong;
++        logic [31:0] first_wrong;
++        longint      first_age;
++        wrong = 0;
++        first_wrong = '0;
++        first_age = -1;
++        for (int k = 0; k < reads; k++) begin
++            ahb_queue(1'b0, REG_STATUS, '0);
++            ahb_run();
++            data = ahb_q_rdata[0];
++            age = ahb_q_cycle[0] - cleared;
++            if (!data[2] || (age >= LOCK_FALL_MAX && data != 32'h6)) begin
++                if (wrong == 0) begin
++                    first_wrong = data;
++                    first_age = age;
++                end
++                wrong++;
++            end
++            if (k == reads / 2) ahb_write(desc_addr(15, 0), 32'h0BAD_0005, 1'b1);
++        end
++        if (wrong > 0)
++            fail($sformatf("%s: STATUS %08h at +%0d fabric cycles after the clear, %0d of %0d reads without lock and active",
++                           what, first_wrong, first_age, wrong, reads));
++    endtask
++
++    task automatic scenario_enable_in_reset();
++        longint cleared;
++        longint set_cycle;
++
++        // enable set and cleared with the core running
++        set_enable(1'b1);
++        check_status(3'b111, "STATUS while enabled");
++        set_enable(1'b0);
++        wait_status_idle();
++
++        // enable pulse inside a core reset, which ends 20 or 300 core cycles after the clear
++        for (int k = 0; k < 4; k++) begin
++            @(negedge clk_core);
++            core_reset_request = 1000;
++            while (!core_in_reset) @(negedge clk_core);
++            core_cycles(10 + k);
++            fabric_edge();
++            ahb_queue(1'b1, REG_CTRL, 32'h1);
++            ahb_queue(1'b1, REG_CTRL, 32'h0);
++            ahb_run();
++            if (ahb_q_error[0] || ahb_q_error[1]) fail("CTRL write in a core reset got ERROR");
++            cleared = ahb_q_cycle[1];
++            reset_length = k % 2 == 0 ? 20 : 300;
++            check_lock_fall($sformatf("enable pulse %0d in a core reset, rst_core_n released %0d core cycles after the clear",
++                                      k, reset_length), cleared);
++        end
++
++        // The set takes effect about 6 ns after its address phase. The
++        // reset is requested 0 to 11 core cycles after that phase, so it
++        // takes effect before the set, just after it, or after the core
++        // has seen the enable. The second pass meets other clock phases.
++        for (int k = 0; k < 24; k++) begin
++            fabric_edge();
++            fork
++                begin
++                    ahb_write(REG_CTRL, 32'h1);
++                    set_cycle = cycle;
++                end
++                begin
++                    core_cycles(k % 12);
++                    core_reset_request = 200;
++                end
++            join
++            while (!core_in_reset) @(negedge clk_core);
++            core_cycles(4);
++            fabric_edge();
++            ahb_queue(1'b1, REG_CTRL, 32'h0);
++            ahb_run();
++            cleared = ahb_q_cycle[0];
++            check_lock_fall($sformatf("enable set %0d, core reset in force %0d core cycles after the write ended, cleared in the reset",
++                                      k, reset_fall + 1 - set_cycle), cleared);
++        end
++        $display("lock fell in %0d of %0d cases, read 0 from at most %0d fabric cycles after the clearing write",
++                 lock_fell_cases, lock_fall_cases, lock_fall_latest);
++
++        // an enable pulse that takes IDs at once keeps the lock while the batch is held
++        id_limit = 1;
++        core_cycles(8);
++        fabric_edge();
++        ahb_queue(1'b1, REG_CTRL, 32'h1);
++        ahb_queue(1'b1, REG_CTRL, 32'h0);
++        ahb_queue(1'b1, desc_addr(0, 0), 32'h0BAD_0006);
++        ahb_run();
++        cleared = ahb_q_cycle[1];
++        if (!ahb_q_error[2]) fail("descriptor write right after an enable pulse that took IDs was not refused");
++        if (!batch_opened[0]) fail("the enable pulse took no ID of batch 0");
++        $display("the enable pulse took %0d of the %0d IDs of batch 0", id_position, batch_count[0]);
++        check_lock_held("enable pulse with batch 0 partly taken", cleared, 40);
++        set_enable(1'b1);
++        while (!batch_finished[0]) core_cycles(16);
++        set_enable(1'b0);
++        wait_status_idle();
++        check_descriptors("descriptor after the enable pulse that took IDs");
++
++        // enable cleared and a descriptor written as soon as the first ID is taken
++        id_limit = 2;
++        fabric_edge();
++        ahb_write(REG_CTRL, 32'h1);
++        while (!batch_opened[1]) @(negedge clk_core);
++        fabric_edge();
++        ahb_queue(1'b1, REG_CTRL, 32'h0);
++        ahb_queue(1'b1, desc_addr(1, 1), 32'h0BAD_0007);
++        ahb_run();
++        cleared = ahb_q_cycle[0];
++        if (!ahb_q_error[1]) fail("descriptor write right after the first ID of batch 1 was not refused");
++        check_lock_held("enable cleared at the first ID of batch 1", cleared, 40);
++        set_enable(1'b1);
++        while (!batch_finished[1]) core_cycles(16);
++        set_enable(1'b0);
++        wait_status_idle();
++        check_descriptors("descriptor after the enable was cleared at the first ID");
++
++        // the rest of the stream as normal traffic
++        set_enable(1'b1);
++        id_limit = n_batches;
++    endtask
++
+     task automatic core_reset_at(input int length, input int next_limit, input int rearm_wait);
+         logic [31:0] stat_before;
+         logic [31:0] stat_during;
+@@ -1840,6 +2057,7 @@ module invar_emb_tb;
+                 scenario_workload();
+             end
+             "descriptor_lock": scenario_descriptor_lock();
++            "enable_in_reset": scenario_enable_in_reset();
+             "core_reset":      scenario_core_reset();
+             "backpressure":    scenario_backpressure();
+             "invalid_ids":     scenario_invalid_ids();
+diff --git a/tests/run_bench.sh b/tests/run_bench.sh
+index 510ebf6..1d80cdc 100755
+--- a/tests/run_bench.sh
++++ b/tests/run_bench.sh
+@@ -10,7 +10,7 @@ BUILD="${BENCH_BUILD:-build/tb}"
+ PERIOD_NS=1.111
+ THREADS=4
+ RUNS=(workload unique repeats hot_id bwd_then_fwd beat_order batch_order
+-      descriptor_lock core_reset backpressure invalid_ids)
++      descriptor_lock core_reset backpressure invalid_ids enable_in_reset)
+ CASES=(fp_ops "${RUNS[@]}")
+ 
+ # ---------------------------------------------------------------- vectors
