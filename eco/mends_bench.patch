@@ -1,5 +1,22 @@
+diff --git a/model/emb_case.py b/model/emb_case.py
+index bdcb182..a769dd4 100644
+--- a/model/emb_case.py
++++ b/model/emb_case.py
+@@ -202,6 +202,12 @@ def attach(case, batches):
+                            for _ in range(model.POOL_BEATS)]
+             for beat, value in spec.get("grad_values", {}).items():
+                 batch.grads[number(beat)] = [number(value)] * model.LANES
++
++            # lane j of beat k takes entry (k + j) mod n
++            if "grad_lanes" in spec:
++                values = [number(v) for v in spec["grad_lanes"]]
++                batch.grads = [[values[(k + j) % len(values)] for j in range(model.LANES)]
++                               for k in range(model.POOL_BEATS)]
+             continue
+         order = spec.get("order")
+         if order is None:
 diff --git a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
-index 49cff20..b13d987 100644
+index 49cff20..acb550c 100644
 --- a/tb/invar_emb_tb.sv
 +++ b/tb/invar_emb_tb.sv
 @@ -30,6 +30,8 @@ module invar_emb_tb;
@@ -39,7 +56,41 @@ index 49cff20..b13d987 100644
          if (ahb_hresetn) begin
              fabric_reset_edges = 0;
          end else begin
-@@ -1560,7 +1566,7 @@ module invar_emb_tb;
+@@ -744,6 +750,21 @@ module invar_emb_tb;
+         return data;
+     endfunction
+ 
++    function automatic string gradient_note(input int b, input int index, input int lane);
++        int    u_global;
++        int    ids;
++        int    sample;
++        string count;
++        u_global = batch_uniq_start[b] + index / 4;
++        ids = 0;
++        for (int p = 0; p < unique_pairs[u_global]; p++) ids += pair_count[unique_pair_at[u_global] + p];
++        if (ids == 1) count = "1 ID";
++        else count = $sformatf("%0d IDs", ids);
++        sample = pair_sample[unique_pair_at[u_global]];
++        return $sformatf("row with %s, first gradient %04h", count,
++                         grad_beat[batch_grad_start[b] + 4*sample + index % 4][16*lane +: 16]);
++    endfunction
++
+     // ---------------------------------------------------------------- reset handling
+     function automatic void abandon_all();
+         for (int b = 0; b < n_batches; b++) begin
+@@ -1153,8 +1174,9 @@ module invar_emb_tb;
+                                    34'(west_sadd_addr), address));
+                 for (int lane = 0; lane < 16; lane++) begin
+                     if (west_sadd_data[32*lane +: 32] != expected[32*lane +: 32]) begin
+-                        fail($sformatf("batch %0d write %0d lane %0d: %08h, expected %08h", head, index, lane,
+-                                       west_sadd_data[32*lane +: 32], expected[32*lane +: 32]));
++                        fail($sformatf("batch %0d write %0d lane %0d: %08h, expected %08h (%s)", head, index, lane,
++                                       west_sadd_data[32*lane +: 32], expected[32*lane +: 32],
++                                       gradient_note(head, index, lane)));
+                         break;
+                     end
+                 end
+@@ -1560,7 +1582,7 @@ module invar_emb_tb;
              if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
          ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
  
@@ -48,7 +99,7 @@ index 49cff20..b13d987 100644
          @(negedge clk_core);
          core_reset_request = 300;
          while (!core_in_reset) @(negedge clk_core);
-@@ -1569,15 +1575,17 @@ module invar_emb_tb;
+@@ -1569,15 +1591,17 @@ module invar_emb_tb;
          ahb_queue(1'b1, REG_CTRL, 32'h0);
          ahb_run();
          repeat (8) fabric_edge();
@@ -70,7 +121,7 @@ index 49cff20..b13d987 100644
  
          // writes refused while enabled and busy
          set_enable(1'b1);
-@@ -1649,6 +1657,215 @@ module invar_emb_tb;
+@@ -1649,6 +1673,257 @@ module invar_emb_tb;
          id_limit = n_batches;
      endtask
  
@@ -283,27 +334,71 @@ index 49cff20..b13d987 100644
 +        id_limit = n_batches;
 +    endtask
 +
++    // ---------------------------------------------------------------- first_grad_nan
++    // The case must hold lanes in which a single-ID row passes a NaN with a
++    // payload, and lanes in which such a NaN meets an add in a row of several
++    // IDs, or the run would pass a design that treats every NaN alike.
++    task automatic scenario_first_grad_nan();
++        logic [511:0] expected;
++        logic [31:0]  total;
++        logic [31:0]  gradient;
++        int           u_global;
++        int           sample;
++        int           ids;
++        logic         payload;
++        int           passed;
++        int           added;
++        passed = 0;
++        added = 0;
++        for (int b = 0; b < n_batches; b++) begin
++            if (batch_pass[b] != 1) continue;
++            for (int index = 0; index < 4 * batch_unique[b]; index++) begin
++                expected = write_expected(b, index);
++                u_global = batch_uniq_start[b] + index / 4;
++                ids = 0;
++                for (int p = 0; p < unique_pairs[u_global]; p++) ids += pair_count[unique_pair_at[u_global] + p];
++                for (int lane = 0; lane < 16; lane++) begin
++                    total = expected[32*lane +: 32];
++                    payload = 1'b0;
++                    for (int p = 0; p < unique_pairs[u_global]; p++) begin
++                        sample = pair_sample[unique_pair_at[u_global] + p];
++                        gradient = bf16_widen(grad_beat[batch_grad_start[b] + 4*sample + index % 4][16*lane +: 16]);
++                        if (fp32_is_nan(gradient) && gradient != QNAN32) payload = 1'b1;
++                    end
++                    if (ids == 1 && fp32_is_nan(total) && total != QNAN32) passed++;
++                    if (ids > 1 && payload && total == QNAN32) added++;
++                end
++            end
++        end
++        $display("NaN lanes: %0d passed with their payload by single-ID rows, %0d made canonical by an add", passed, added);
++        if (passed == 0) fail("the case has no single-ID row lane that passes a NaN payload");
++        if (added == 0) fail("the case has no lane in which a NaN payload meets an add");
++        scenario_directed();
++    endtask
++
      task automatic core_reset_at(input int length, input int next_limit, input int rearm_wait);
          logic [31:0] stat_before;
          logic [31:0] stat_during;
-@@ -1840,6 +2057,7 @@ module invar_emb_tb;
+@@ -1840,6 +2115,8 @@ module invar_emb_tb;
                  scenario_workload();
              end
              "descriptor_lock": scenario_descriptor_lock();
 +            "enable_in_reset": scenario_enable_in_reset();
++            "first_grad_nan":  scenario_first_grad_nan();
              "core_reset":      scenario_core_reset();
              "backpressure":    scenario_backpressure();
              "invalid_ids":     scenario_invalid_ids();
 diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 510ebf6..1d80cdc 100755
+index 510ebf6..f3f99c2 100755
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -10,7 +10,7 @@ BUILD="${BENCH_BUILD:-build/tb}"
+@@ -10,7 +10,8 @@ BUILD="${BENCH_BUILD:-build/tb}"
  PERIOD_NS=1.111
  THREADS=4
  RUNS=(workload unique repeats hot_id bwd_then_fwd beat_order batch_order
 -      descriptor_lock core_reset backpressure invalid_ids)
-+      descriptor_lock core_reset backpressure invalid_ids enable_in_reset)
++      descriptor_lock core_reset backpressure invalid_ids enable_in_reset
++      first_grad_nan)
  CASES=(fp_ops "${RUNS[@]}")
  
  # ---------------------------------------------------------------- vectors
