@@ -16,7 +16,7 @@ index bdcb182..a769dd4 100644
          order = spec.get("order")
          if order is None:
 diff --git a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
-index 49cff20..acb550c 100644
+index 49cff20..a7bb301 100644
 --- a/tb/invar_emb_tb.sv
 +++ b/tb/invar_emb_tb.sv
 @@ -30,6 +30,8 @@ module invar_emb_tb;
@@ -90,42 +90,11 @@ index 49cff20..acb550c 100644
                          break;
                      end
                  end
-@@ -1560,7 +1582,7 @@ module invar_emb_tb;
-             if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
-         ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
- 
--        // an enable set while the core is in reset stays pending, so the lock holds
-+        // an enable pulse inside a core reset leaves no lock behind
-         @(negedge clk_core);
-         core_reset_request = 300;
-         while (!core_in_reset) @(negedge clk_core);
-@@ -1569,15 +1591,17 @@ module invar_emb_tb;
-         ahb_queue(1'b1, REG_CTRL, 32'h0);
-         ahb_run();
-         repeat (8) fabric_edge();
--        ahb_expect(REG_STATUS, 32'h4, "STATUS with an enable pending in a core reset");
--        ahb_write(desc_addr(15, 0), 32'h0BAD_0003, 1'b1);
-+        ahb_expect(REG_STATUS, 32'h0, "STATUS after an enable pulse in a core reset");
-+        ahb_write(desc_addr(15, 0), 32'h600D_0003);
-+        ahb_expect(desc_addr(15, 0), 32'h600D_0003, "descriptor written after an enable pulse in a core reset");
-+        ahb_write(desc_addr(15, 0), desc_row_base[15]);
-         while (core_in_reset) @(negedge clk_core);
--        check_status(3'b100, "STATUS with an enable still pending after the core reset");
-+        check_status(3'b000, "STATUS after the core reset with the enable pulse");
-         set_enable(1'b1);
-         check_status(3'b111, "STATUS after the enable is set again");
-         set_enable(1'b0);
-         wait_status_idle();
--        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after a refused write");
-+        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor restored after the core reset");
- 
-         // writes refused while enabled and busy
-         set_enable(1'b1);
-@@ -1649,6 +1673,257 @@ module invar_emb_tb;
-         id_limit = n_batches;
+@@ -1539,6 +1561,211 @@ module invar_emb_tb;
+         $display("FIGURE drain_latency_min %0d", latency_min_seen);
      endtask
  
-+    // ---------------------------------------------------------------- enable_in_reset
++    // ---------------------------------------------------------------- lock fall and hold
 +    int lock_fall_latest = -1;
 +    int lock_fall_cases  = 0;
 +    int lock_fell_cases  = 0;
@@ -237,15 +206,9 @@ index 49cff20..acb550c 100644
 +                           what, first_wrong, first_age, wrong, reads));
 +    endtask
 +
-+    task automatic scenario_enable_in_reset();
++    task automatic enable_pulses_in_reset();
 +        longint cleared;
 +        longint set_cycle;
-+
-+        // enable set and cleared with the core running
-+        set_enable(1'b1);
-+        check_status(3'b111, "STATUS while enabled");
-+        set_enable(1'b0);
-+        wait_status_idle();
 +
 +        // enable pulse inside a core reset, which ends 20 or 300 core cycles after the clear
 +        for (int k = 0; k < 4; k++) begin
@@ -291,9 +254,15 @@ index 49cff20..acb550c 100644
 +        end
 +        $display("lock fell in %0d of %0d cases, read 0 from at most %0d fabric cycles after the clearing write",
 +                 lock_fell_cases, lock_fall_cases, lock_fall_latest);
++    endtask
++
++    // An enable pulse takes part of batch first, and the enable is cleared
++    // at the first ID of the next batch. Neither may be open on entry.
++    task automatic enable_pulses_with_ids(input int first);
++        longint cleared;
 +
 +        // an enable pulse that takes IDs at once keeps the lock while the batch is held
-+        id_limit = 1;
++        id_limit = first + 1;
 +        core_cycles(8);
 +        fabric_edge();
 +        ahb_queue(1'b1, REG_CTRL, 32'h1);
@@ -302,38 +271,92 @@ index 49cff20..acb550c 100644
 +        ahb_run();
 +        cleared = ahb_q_cycle[1];
 +        if (!ahb_q_error[2]) fail("descriptor write right after an enable pulse that took IDs was not refused");
-+        if (!batch_opened[0]) fail("the enable pulse took no ID of batch 0");
-+        $display("the enable pulse took %0d of the %0d IDs of batch 0", id_position, batch_count[0]);
-+        check_lock_held("enable pulse with batch 0 partly taken", cleared, 40);
++        if (!batch_opened[first]) fail($sformatf("the enable pulse took no ID of batch %0d", first));
++        $display("the enable pulse took %0d of the %0d IDs of batch %0d", id_position, batch_count[first], first);
++        check_lock_held($sformatf("enable pulse with batch %0d partly taken", first), cleared, 40);
 +        set_enable(1'b1);
-+        while (!batch_finished[0]) core_cycles(16);
++        while (!batch_finished[first]) core_cycles(16);
 +        set_enable(1'b0);
 +        wait_status_idle();
 +        check_descriptors("descriptor after the enable pulse that took IDs");
 +
 +        // enable cleared and a descriptor written as soon as the first ID is taken
-+        id_limit = 2;
++        id_limit = first + 2;
 +        fabric_edge();
 +        ahb_write(REG_CTRL, 32'h1);
-+        while (!batch_opened[1]) @(negedge clk_core);
++        while (!batch_opened[first + 1]) @(negedge clk_core);
 +        fabric_edge();
 +        ahb_queue(1'b1, REG_CTRL, 32'h0);
 +        ahb_queue(1'b1, desc_addr(1, 1), 32'h0BAD_0007);
 +        ahb_run();
 +        cleared = ahb_q_cycle[0];
-+        if (!ahb_q_error[1]) fail("descriptor write right after the first ID of batch 1 was not refused");
-+        check_lock_held("enable cleared at the first ID of batch 1", cleared, 40);
++        if (!ahb_q_error[1]) fail($sformatf("descriptor write right after the first ID of batch %0d was not refused", first + 1));
++        check_lock_held($sformatf("enable cleared at the first ID of batch %0d", first + 1), cleared, 40);
 +        set_enable(1'b1);
-+        while (!batch_finished[1]) core_cycles(16);
++        while (!batch_finished[first + 1]) core_cycles(16);
 +        set_enable(1'b0);
 +        wait_status_idle();
 +        check_descriptors("descriptor after the enable was cleared at the first ID");
-+
-+        // the rest of the stream as normal traffic
-+        set_enable(1'b1);
-+        id_limit = n_batches;
 +    endtask
 +
+     task automatic scenario_descriptor_lock();
+         logic [31:0] data;
+         logic [31:0] spare;
+@@ -1560,7 +1787,7 @@ module invar_emb_tb;
+             if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
+         ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
+ 
+-        // an enable set while the core is in reset stays pending, so the lock holds
++        // an enable pulse inside a core reset leaves no lock behind
+         @(negedge clk_core);
+         core_reset_request = 300;
+         while (!core_in_reset) @(negedge clk_core);
+@@ -1569,21 +1796,27 @@ module invar_emb_tb;
+         ahb_queue(1'b1, REG_CTRL, 32'h0);
+         ahb_run();
+         repeat (8) fabric_edge();
+-        ahb_expect(REG_STATUS, 32'h4, "STATUS with an enable pending in a core reset");
+-        ahb_write(desc_addr(15, 0), 32'h0BAD_0003, 1'b1);
++        ahb_expect(REG_STATUS, 32'h0, "STATUS after an enable pulse in a core reset");
++        ahb_write(desc_addr(15, 0), 32'h600D_0003);
++        ahb_expect(desc_addr(15, 0), 32'h600D_0003, "descriptor written after an enable pulse in a core reset");
++        ahb_write(desc_addr(15, 0), desc_row_base[15]);
+         while (core_in_reset) @(negedge clk_core);
+-        check_status(3'b100, "STATUS with an enable still pending after the core reset");
++        check_status(3'b000, "STATUS after the core reset with the enable pulse");
+         set_enable(1'b1);
+         check_status(3'b111, "STATUS after the enable is set again");
+         set_enable(1'b0);
+         wait_status_idle();
+-        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after a refused write");
++        ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor restored after the core reset");
++
++        // enable pulses around and inside core resets
++        enable_pulses_in_reset();
+ 
+         // writes refused while enabled and busy
+         set_enable(1'b1);
+         check_status(3'b111, "STATUS while enabled");
+         id_limit = 1;
+         wait_batch_reads(0, 8);
++        fabric_edge();
+         ahb_write(desc_addr(0, 0), ~desc_row_base[0], 1'b1);
+         ahb_write(desc_addr(0, 1), ~desc_grad_base[0], 1'b1);
+         ahb_write(desc_addr(0, 2), 32'h8000_0001, 1'b1);
+@@ -1646,9 +1879,58 @@ module invar_emb_tb;
+         if (ahb_q_error[2] || ahb_q_rdata[3] != 32'h1) fail("CTRL write in the second cycle after a fabric reset failed");
+         desc_row_base[15] = spare;
+         check_descriptors("descriptor kept through fabric resets");
++        while (!batch_finished[2]) core_cycles(16);
++        set_enable(1'b0);
++        wait_status_idle();
++
++        // lock held by batches 3 and 4 after short enables
++        enable_pulses_with_ids(3);
++        set_enable(1'b1);
+         id_limit = n_batches;
+     endtask
+ 
 +    // ---------------------------------------------------------------- first_grad_nan
 +    // The case must hold lanes in which a single-ID row passes a NaN with a
 +    // payload, and lanes in which such a NaN meets an add in a row of several
@@ -379,26 +402,24 @@ index 49cff20..acb550c 100644
      task automatic core_reset_at(input int length, input int next_limit, input int rearm_wait);
          logic [31:0] stat_before;
          logic [31:0] stat_during;
-@@ -1840,6 +2115,8 @@ module invar_emb_tb;
+@@ -1840,6 +2122,7 @@ module invar_emb_tb;
                  scenario_workload();
              end
              "descriptor_lock": scenario_descriptor_lock();
-+            "enable_in_reset": scenario_enable_in_reset();
 +            "first_grad_nan":  scenario_first_grad_nan();
              "core_reset":      scenario_core_reset();
              "backpressure":    scenario_backpressure();
              "invalid_ids":     scenario_invalid_ids();
 diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 510ebf6..f3f99c2 100755
+index 510ebf6..889625e 100755
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -10,7 +10,8 @@ BUILD="${BENCH_BUILD:-build/tb}"
+@@ -10,7 +10,7 @@ BUILD="${BENCH_BUILD:-build/tb}"
  PERIOD_NS=1.111
  THREADS=4
  RUNS=(workload unique repeats hot_id bwd_then_fwd beat_order batch_order
 -      descriptor_lock core_reset backpressure invalid_ids)
-+      descriptor_lock core_reset backpressure invalid_ids enable_in_reset
-+      first_grad_nan)
++      descriptor_lock core_reset backpressure invalid_ids first_grad_nan)
  CASES=(fp_ops "${RUNS[@]}")
  
  # ---------------------------------------------------------------- vectors
