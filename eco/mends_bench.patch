@@ -16,23 +16,28 @@ index bdcb182..a769dd4 100644
          order = spec.get("order")
          if order is None:
 diff --git a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
-index 49cff20..a7bb301 100644
+index 49cff20..7daadb4 100644
 --- a/tb/invar_emb_tb.sv
 +++ b/tb/invar_emb_tb.sv
-@@ -30,6 +30,8 @@ module invar_emb_tb;
+@@ -30,6 +30,12 @@ module invar_emb_tb;
      localparam int BYPASS_ASSERT  = 1;
      localparam int ROUND_TRIP_MAX = 128;
      localparam int ENABLE_SLACK   = 8;
 +    // lock gone 6 cycles after the clear's address phase (pending enable and four-cycle hold), 2 spare
 +    localparam int LOCK_FALL_MAX  = 8;
++    // one pulse each 32 fabric cycles moves the clk_core phase by 8 ps at 1.111 ns
++    localparam int SWEEP_SLOT     = 32;
++    localparam int SWEEP_PULSES   = 160;
++    localparam int PHASE_BINS     = 40;
      localparam int HELD_MAX       = 4;
      localparam int READY_LAG      = 0;
      localparam int STALL_LIMIT    = 40000;
-@@ -453,9 +455,11 @@ module invar_emb_tb;
+@@ -453,9 +459,12 @@ module invar_emb_tb;
      logic [2:0]  ahb_q_size  [AHB_MAX];
      logic [31:0] ahb_q_rdata [AHB_MAX];
      logic        ahb_q_error [AHB_MAX];
 +    longint      ahb_q_cycle [AHB_MAX];
++    real         ahb_q_phase [AHB_MAX];
      int          ahb_q_count = 0;
      logic        ahb_prev_ready = 1'b1;
      logic        ahb_prev_resp  = 1'b0;
@@ -40,7 +45,15 @@ index 49cff20..a7bb301 100644
  
      function automatic void ahb_queue(input logic write, input logic [11:0] addr,
                                        input logic [31:0] data, input logic [2:0] size = 3'b010);
-@@ -516,6 +520,7 @@ module invar_emb_tb;
+@@ -499,6 +508,7 @@ module invar_emb_tb;
+             ready = ahb_hreadyout;
+             if (data_index >= 0) begin
+                 phase_cycles++;
++                if (phase_cycles == 1) ahb_q_phase[data_index] = fabric_phase;
+                 if (phase_cycles == 1 && (ready || ahb_hresp))
+                     fail($sformatf("AHB transfer at %03h without its wait state", ahb_q_addr[data_index]));
+                 if (phase_cycles == 2 && !ready && !ahb_hresp)
+@@ -516,6 +526,7 @@ module invar_emb_tb;
                  data_index = -1;
              end
              if (ready && address_index < ahb_q_count) begin
@@ -48,15 +61,27 @@ index 49cff20..a7bb301 100644
                  data_index = address_index;
                  address_index++;
                  phase_cycles = 0;
-@@ -579,6 +584,7 @@ module invar_emb_tb;
+@@ -575,10 +586,19 @@ module invar_emb_tb;
+         return value & 32'h87FF_FFFF;
+     endfunction
+ 
++    // time of each clk_fabric rise after the last clk_core rise
++    realtime core_rise_time = 0;
++    real     fabric_phase   = 0;
++
++    always @(posedge clk_core) core_rise_time = $realtime;
++
+     // AHB-Lite keeps HREADYOUT high through reset, once the reset has had an edge to act
      int fabric_reset_edges = 0;
  
      always @(posedge clk_fabric) begin
 +        fabric_cycle++;
++        fabric_phase = $realtime - core_rise_time;
++        if (fabric_phase >= period_ns) fabric_phase -= period_ns;
          if (ahb_hresetn) begin
              fabric_reset_edges = 0;
          end else begin
-@@ -744,6 +750,21 @@ module invar_emb_tb;
+@@ -744,6 +764,21 @@ module invar_emb_tb;
          return data;
      endfunction
  
@@ -78,7 +103,7 @@ index 49cff20..a7bb301 100644
      // ---------------------------------------------------------------- reset handling
      function automatic void abandon_all();
          for (int b = 0; b < n_batches; b++) begin
-@@ -1153,8 +1174,9 @@ module invar_emb_tb;
+@@ -1153,8 +1188,9 @@ module invar_emb_tb;
                                     34'(west_sadd_addr), address));
                  for (int lane = 0; lane < 16; lane++) begin
                      if (west_sadd_data[32*lane +: 32] != expected[32*lane +: 32]) begin
@@ -90,7 +115,7 @@ index 49cff20..a7bb301 100644
                          break;
                      end
                  end
-@@ -1539,6 +1561,211 @@ module invar_emb_tb;
+@@ -1539,6 +1575,334 @@ module invar_emb_tb;
          $display("FIGURE drain_latency_min %0d", latency_min_seen);
      endtask
  
@@ -256,6 +281,129 @@ index 49cff20..a7bb301 100644
 +                 lock_fell_cases, lock_fall_cases, lock_fall_latest);
 +    endtask
 +
++    // CTRL is written 1, 0, 0 or 1, 0, 1, 0, 0 back to back, a pattern each
++    // SWEEP_SLOT fabric cycles, so the first address phase drifts through
++    // every clk_core phase. After the shortest pulse the returned enable can
++    // reach the fabric for a single cycle, which may be the data phase of the
++    // last CTRL write. Each pulse must leave STATUS at 0 from LOCK_FALL_MAX
++    // cycles after its clearing write, and a descriptor write must get OKAY.
++    task automatic enable_pulse_sweep(input string state);
++        logic [31:0] data;
++        logic [31:0] probe;
++        longint      base;
++        longint      cleared;
++        longint      age;
++        longint      fell_at;
++        real         phase;
++        int          pattern;
++        int          bin;
++        int          late;
++        int          relocked;
++        string       fault;
++        string       name        [2];
++        int          pulses      [2];
++        int          bad         [2];
++        int          fall_latest [2];
++        real         bad_low     [2];
++        real         bad_high    [2];
++        string       first_fault [2];
++        logic        bin_hit     [2][PHASE_BINS];
++        int          phases_met  [2];
++
++        name[0] = "1, 0, 0";
++        name[1] = "1, 0, 1, 0, 0";
++        for (int k = 0; k < 2; k++) begin
++            pulses[k] = 0;
++            bad[k] = 0;
++            fall_latest[k] = -1;
++            bad_low[k] = period_ns;
++            bad_high[k] = 0;
++            first_fault[k] = "";
++            for (int b = 0; b < PHASE_BINS; b++) bin_hit[k][b] = 1'b0;
++        end
++
++        fabric_edge();
++        base = fabric_cycle;
++        for (int slot = 0; slot < SWEEP_PULSES; slot++) begin
++            while ((fabric_cycle - base) % SWEEP_SLOT != 0) fabric_edge();
++            pattern = slot % 2;
++
++            // pulse
++            ahb_queue(1'b1, REG_CTRL, 32'h1);
++            ahb_queue(1'b1, REG_CTRL, 32'h0);
++            if (pattern == 1) begin
++                ahb_queue(1'b1, REG_CTRL, 32'h1);
++                ahb_queue(1'b1, REG_CTRL, 32'h0);
++            end
++            ahb_queue(1'b1, REG_CTRL, 32'h0);
++            ahb_run();
++            phase = ahb_q_phase[0];
++            cleared = ahb_q_cycle[pattern == 1 ? 3 : 1];
++
++            // status reads
++            late = 0;
++            relocked = 0;
++            fell_at = -1;
++            fault = "";
++            do begin
++                ahb_queue(1'b0, REG_STATUS, '0);
++                ahb_run();
++                data = ahb_q_rdata[0];
++                age = ahb_q_cycle[0] - cleared;
++                if (fell_at >= 0 && data[2]) relocked++;
++                if (fell_at < 0 && !data[2]) fell_at = age;
++                if (age >= LOCK_FALL_MAX && data != 32'h0) begin
++                    if (late == 0) fault = $sformatf("STATUS %08h at +%0d", data, age);
++                    late++;
++                end
++            end while (age < LOCK_FALL_MAX + 2);
++            if (relocked > 0 && fault == "") fault = $sformatf("lock set again after it fell at +%0d", fell_at);
++
++            // descriptor write and read back
++            probe = 32'h600D_0000 | 32'(slot);
++            ahb_queue(1'b1, desc_addr(15, 0), probe);
++            ahb_queue(1'b0, desc_addr(15, 0), '0);
++            ahb_run();
++            if (fault == "" && ahb_q_error[0]) fault = "descriptor write got ERROR";
++            if (fault == "" && ahb_q_rdata[1] != probe)
++                fault = $sformatf("descriptor reads %08h after writing %08h", ahb_q_rdata[1], probe);
++
++            // tally by pattern and phase
++            bin = int'($floor(phase / period_ns * PHASE_BINS));
++            if (bin >= PHASE_BINS) bin = PHASE_BINS - 1;
++            bin_hit[pattern][bin] = 1'b1;
++            pulses[pattern]++;
++            if (fell_at > fall_latest[pattern]) fall_latest[pattern] = int'(fell_at);
++            if (fault != "") begin
++                if (bad[pattern] == 0) first_fault[pattern] = $sformatf("%s at phase %0.3f ns", fault, phase);
++                bad[pattern]++;
++                if (phase < bad_low[pattern]) bad_low[pattern] = phase;
++                if (phase > bad_high[pattern]) bad_high[pattern] = phase;
++            end
++
++            // A fabric reset clears a lock left set, so the next pulse stands alone
++            if (data[2] || ahb_q_error[0]) begin
++                fabric_reset();
++                fabric_edge();
++            end
++            last_progress = cycle;
++        end
++        ahb_write(desc_addr(15, 0), desc_row_base[15]);
++
++        // one verdict a pattern
++        for (int k = 0; k < 2; k++) begin
++            phases_met[k] = 0;
++            for (int b = 0; b < PHASE_BINS; b++) if (bin_hit[k][b]) phases_met[k]++;
++            $display("enable pulses %s %s: %0d pulses, %0d failed, phase in %0d of %0d bins of %0.1f ps, lock read 0 from at most +%0d",
++                     name[k], state, pulses[k], bad[k], phases_met[k], PHASE_BINS, 1000.0 * period_ns / PHASE_BINS, fall_latest[k]);
++            if (bad[k] > 0)
++                fail($sformatf("enable pulses %s %s: %0d of %0d left the lock or refused the descriptor, at phases %0.3f to %0.3f ns, first: %s",
++                               name[k], state, bad[k], pulses[k], bad_low[k], bad_high[k], first_fault[k]));
++            if (phases_met[k] < PHASE_BINS)
++                fail($sformatf("enable pulses %s %s met only %0d of %0d clk_core phase bins", name[k], state, phases_met[k], PHASE_BINS));
++        end
++    endtask
++
 +    // An enable pulse takes part of batch first, and the enable is cleared
 +    // at the first ID of the next batch. Neither may be open on entry.
 +    task automatic enable_pulses_with_ids(input int first);
@@ -302,7 +450,7 @@ index 49cff20..a7bb301 100644
      task automatic scenario_descriptor_lock();
          logic [31:0] data;
          logic [31:0] spare;
-@@ -1560,7 +1787,7 @@ module invar_emb_tb;
+@@ -1560,7 +1924,7 @@ module invar_emb_tb;
              if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
          ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
  
@@ -311,7 +459,7 @@ index 49cff20..a7bb301 100644
          @(negedge clk_core);
          core_reset_request = 300;
          while (!core_in_reset) @(negedge clk_core);
-@@ -1569,21 +1796,27 @@ module invar_emb_tb;
+@@ -1569,21 +1933,37 @@ module invar_emb_tb;
          ahb_queue(1'b1, REG_CTRL, 32'h0);
          ahb_run();
          repeat (8) fabric_edge();
@@ -333,6 +481,16 @@ index 49cff20..a7bb301 100644
 +
 +        // enable pulses around and inside core resets
 +        enable_pulses_in_reset();
++
++        // shortest enable pulses at every clock phase, in a core reset and out of it with no ID taken
++        @(negedge clk_core);
++        core_reset_request = 100000;
++        while (!core_in_reset) @(negedge clk_core);
++        enable_pulse_sweep("in a core reset");
++        reset_length = 20;
++        while (core_in_reset) @(negedge clk_core);
++        enable_pulse_sweep("out of reset");
++        if (batch_opened[0]) fail("an ID was taken during the enable pulses");
  
          // writes refused while enabled and busy
          set_enable(1'b1);
@@ -343,7 +501,7 @@ index 49cff20..a7bb301 100644
          ahb_write(desc_addr(0, 0), ~desc_row_base[0], 1'b1);
          ahb_write(desc_addr(0, 1), ~desc_grad_base[0], 1'b1);
          ahb_write(desc_addr(0, 2), 32'h8000_0001, 1'b1);
-@@ -1646,9 +1879,58 @@ module invar_emb_tb;
+@@ -1646,9 +2026,58 @@ module invar_emb_tb;
          if (ahb_q_error[2] || ahb_q_rdata[3] != 32'h1) fail("CTRL write in the second cycle after a fabric reset failed");
          desc_row_base[15] = spare;
          check_descriptors("descriptor kept through fabric resets");
@@ -402,7 +560,7 @@ index 49cff20..a7bb301 100644
      task automatic core_reset_at(input int length, input int next_limit, input int rearm_wait);
          logic [31:0] stat_before;
          logic [31:0] stat_during;
-@@ -1840,6 +2122,7 @@ module invar_emb_tb;
+@@ -1840,6 +2269,7 @@ module invar_emb_tb;
                  scenario_workload();
              end
              "descriptor_lock": scenario_descriptor_lock();
