@@ -16,7 +16,7 @@ index bdcb182..a769dd4 100644
          order = spec.get("order")
          if order is None:
 diff --git a/tb/invar_emb_tb.sv b/tb/invar_emb_tb.sv
-index 49cff20..7daadb4 100644
+index 49cff20..6731ba1 100644
 --- a/tb/invar_emb_tb.sv
 +++ b/tb/invar_emb_tb.sv
 @@ -30,6 +30,12 @@ module invar_emb_tb;
@@ -115,7 +115,7 @@ index 49cff20..7daadb4 100644
                          break;
                      end
                  end
-@@ -1539,6 +1575,334 @@ module invar_emb_tb;
+@@ -1539,6 +1575,336 @@ module invar_emb_tb;
          $display("FIGURE drain_latency_min %0d", latency_min_seen);
      endtask
  
@@ -394,8 +394,10 @@ index 49cff20..7daadb4 100644
 +        for (int k = 0; k < 2; k++) begin
 +            phases_met[k] = 0;
 +            for (int b = 0; b < PHASE_BINS; b++) if (bin_hit[k][b]) phases_met[k]++;
-+            $display("enable pulses %s %s: %0d pulses, %0d failed, phase in %0d of %0d bins of %0.1f ps, lock read 0 from at most +%0d",
-+                     name[k], state, pulses[k], bad[k], phases_met[k], PHASE_BINS, 1000.0 * period_ns / PHASE_BINS, fall_latest[k]);
++            $display("enable pulses %s %s: %0d pulses, %0d failed, phase in %0d of %0d bins of %0.1f ps, %s",
++                     name[k], state, pulses[k], bad[k], phases_met[k], PHASE_BINS, 1000.0 * period_ns / PHASE_BINS,
++                     fall_latest[k] < 0 ? "lock never read 0"
++                                        : $sformatf("lock read 0 from at most +%0d", fall_latest[k]));
 +            if (bad[k] > 0)
 +                fail($sformatf("enable pulses %s %s: %0d of %0d left the lock or refused the descriptor, at phases %0.3f to %0.3f ns, first: %s",
 +                               name[k], state, bad[k], pulses[k], bad_low[k], bad_high[k], first_fault[k]));
@@ -450,7 +452,7 @@ index 49cff20..7daadb4 100644
      task automatic scenario_descriptor_lock();
          logic [31:0] data;
          logic [31:0] spare;
-@@ -1560,7 +1924,7 @@ module invar_emb_tb;
+@@ -1560,7 +1926,7 @@ module invar_emb_tb;
              if (!ahb_q_error[k]) fail($sformatf("narrow or unaligned transfer %0d without ERROR", k));
          ahb_expect(desc_addr(15, 0), desc_row_base[15], "descriptor after refused narrow writes");
  
@@ -459,7 +461,7 @@ index 49cff20..7daadb4 100644
          @(negedge clk_core);
          core_reset_request = 300;
          while (!core_in_reset) @(negedge clk_core);
-@@ -1569,21 +1933,37 @@ module invar_emb_tb;
+@@ -1569,21 +1935,37 @@ module invar_emb_tb;
          ahb_queue(1'b1, REG_CTRL, 32'h0);
          ahb_run();
          repeat (8) fabric_edge();
@@ -501,7 +503,7 @@ index 49cff20..7daadb4 100644
          ahb_write(desc_addr(0, 0), ~desc_row_base[0], 1'b1);
          ahb_write(desc_addr(0, 1), ~desc_grad_base[0], 1'b1);
          ahb_write(desc_addr(0, 2), 32'h8000_0001, 1'b1);
-@@ -1646,9 +2026,58 @@ module invar_emb_tb;
+@@ -1646,9 +2028,58 @@ module invar_emb_tb;
          if (ahb_q_error[2] || ahb_q_rdata[3] != 32'h1) fail("CTRL write in the second cycle after a fabric reset failed");
          desc_row_base[15] = spare;
          check_descriptors("descriptor kept through fabric resets");
@@ -560,7 +562,7 @@ index 49cff20..7daadb4 100644
      task automatic core_reset_at(input int length, input int next_limit, input int rearm_wait);
          logic [31:0] stat_before;
          logic [31:0] stat_during;
-@@ -1840,6 +2269,7 @@ module invar_emb_tb;
+@@ -1840,6 +2271,7 @@ module invar_emb_tb;
                  scenario_workload();
              end
              "descriptor_lock": scenario_descriptor_lock();
