@@ -75,7 +75,8 @@
       "+test=descriptor_lock",
       "+test=core_reset",
       "+test=backpressure",
-      "+test=invalid_ids"
+      "+test=invalid_ids",
+      "+test=first_grad_nan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,7 +243,8 @@ were found. They are listed below with their fixes.
        register that does not fall between the two) through a synchronizer.
        A descriptor write gets ERROR while the enable is set, while
        ``core_active`` is seen high, or while an enable just set has not yet
-       been seen as ``core_active``.
+       come back from the core's enable synchronizer (release 1.0.1, finding
+       34).
      - ``descriptor_lock`` passes in run r14. A descriptor write right
        after an enable pulse (set, then cleared in the next transfer) gets
        ERROR, as does one right after the enable is cleared in mid-batch. An
@@ -812,3 +813,96 @@ pass on the patched RTL (sign-off ``bench`` on the ECO configuration).
        is coherent and equal to the bench's exact period and wait. The
        in-turn orders of the Invar-EMB Interface, section 4, are read on
        one copy, across a refresh and across a finish.
+
+6 Review of the release 1.0.1 mends
+===================================
+
+Release 1.0.1 mends two faults of release 1.0's RTL, found after its release
+and listed as findings 34 and 35. The plan of the mends was then read by
+working concrete cases through it: the enable pulse of finding 34 in and around
+a core reset, the reset released during a pulse, the case of finding 14, pulses
+of the shortest length that AHB allows at every phase of the two clocks, a
+fabric reset while an enable is pending, and every class of first gradient in
+the combine, the forward pass and the drain. Cases that held are not listed.
+Bench runs are those of release 1.0.1's bench, which adds ``first_grad_nan`` to
+the eleven runs of release 1.0 and the lock checks of the mends to
+``descriptor_lock``. ``descriptor_lock`` and ``first_grad_nan`` fail on release
+1.0's RTL, and all twelve runs pass on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - With both resets released and the enable clear, ``rst_core_n`` is
+       held low, CTRL.enable is set and cleared in the next transfer, and the
+       core reset then ends. The pending enable waited for ``core_active``,
+       which a core reset holds low, so STATUS read 0x4 for ever and every
+       descriptor write got ERROR.
+     - high
+     - The core returns its synchronized enable through a register without
+       reset, and a synchronizer in the fabric. The pending enable ends when
+       the enable has come back, in or out of a core reset (Invar-EMB
+       Interface, section 3.4).
+     - ``descriptor_lock``: four pulses inside a core reset, released 20 or
+       300 core cycles after the clear, and 24 pulses set around the cycle in
+       which a core reset takes effect. STATUS must read 0 from 8
+       ``clk_fabric`` cycles after the clearing write, and a descriptor write
+       then gets OKAY. A lock without any pending enable also passes this
+       run, since at the bench's clocks the four-cycle hold covers the
+       activity crossing, so no run shows that the pending enable is needed.
+   * - 35
+     - A backward batch whose rows have one ID each, with NaN gradients of
+       several payloads and both signs. The combine starts each beat's sum as
+       -0 + x, and the adder turns every NaN into 0x7FC00000, so the first
+       gradient was not taken as it is.
+     - medium
+     - The adder keeps operand a's NaN, with its sign and payload, in the add
+       that starts a combine sum (Invar-EMB Specification, section 5).
+     - ``first_grad_nan``: the defect's four-ID batch with eight gradient
+       values across the lanes, 32 single-ID rows with more NaN payloads,
+       both infinities, a subnormal and zeros, and rows of two and three IDs
+       whose NaN sums must read 0x7FC00000, each scatter-add lane checked
+       bit for bit. A probe adder that passes every NaN unchanged fails the
+       third batch.
+   * - 36
+     - In the first version of the mend, the pending enable was cleared only
+       in a cycle without a CTRL write. CTRL written 1, 0, 0 back to back: the
+       enable is high for two ``clk_fabric`` cycles, and at some phases of
+       ``clk_core`` the fabric sees the returned enable for one cycle only,
+       the data phase of the third write. The clear was lost and the lock
+       stayed set, also with the core out of reset, which release 1.0 did
+       not do.
+     - medium
+     - The clear of the pending enable no longer waits behind a CTRL write,
+       and a new setting write wins over it.
+     - ``descriptor_lock``: 1, 0, 0 and 1, 0, 1, 0, 0 repeated 80 times each
+       with the core in reset and out of reset, the ``clk_core`` phase moved
+       through all of 40 bins. On the first version 11 or 12 of 80 pulses
+       left the lock set in each of the four sweeps, at phases of 0.002 to
+       0.274 ns; on the final mend none did.
+   * - 37
+     - Release 1.0's ``descriptor_lock`` run checked that an enable pulse in a
+       core reset keeps the lock set, which is finding 34 itself, so the
+       mended RTL failed it.
+     - medium
+     - Release 1.0.1's bench changes that step to the mended rule. The rest of
+       the run is as released.
+     - ``descriptor_lock`` fails at that step on release 1.0's RTL (STATUS
+       0x4 where 0 is expected) and passes on the mended RTL.
+   * - 38
+     - The new crossing was missing from the receivers of ``shift``, so it was
+       timed with a hold check there, unlike every other crossing, and the
+       specification still gave the old pending rule and ten synchronizer
+       flops.
+     - low
+     - ``constraints/shift.sdc`` lists ``u_ahb_slave.u_ack_sync`` among the
+       receivers, and the sign-off configuration lists
+       ``u_control.enable_ack_reg`` among the synchronized crossings. The
+       specification's sections 8.3, 8.4 and 9.5 give the mended design.
+     - Sign-off ``crossings`` and ``exceptions`` (run r26).

@@ -304,20 +304,16 @@ Descriptor writes are refused with an AHB ERROR, and change nothing, while
 STATUS.lock is 1. The lock is set while CTRL.enable is 1, while STATUS.active
 is 1, while an enable that software has set has not yet come back from the
 core's synchronizer, and for four ``clk_fabric`` cycles after the enable falls
-(Invar-EMB Interface, section 3.4). The enable comes back within six
+(Invar-EMB Interface, section 3.4). The enable comes back within eight
 ``clk_fabric`` cycles of the write that sets it, also while the core is in
-reset, so the lock falls four ``clk_fabric`` cycles after the enable falls, or
-when STATUS.active falls if that is later, whatever the core reset has done. A
-descriptor write that directly follows the write that sets the enable
-therefore gets ERROR. To change a descriptor, software clears CTRL.enable,
-waits until STATUS.lock reads 0, writes the descriptor and sets CTRL.enable
-again. Software that clears the enable in the transfer right after the one that
-set it must not write CTRL again until four ``clk_fabric`` cycles after the
-clearing write is taken, since an earlier write to CTRL can leave the enable
-pending and the lock set until the enable is set again. The lock stays
-set until the core has finished all batches that it holds, so the enable
-should be cleared at a batch boundary of the ID link. Writes to CTRL are always
-taken.
+reset, so the lock falls within five ``clk_fabric`` cycles after the enable
+falls, or when STATUS.active falls if that is later, whatever the core reset
+has done. A descriptor write that directly follows the write that sets the
+enable therefore gets ERROR. To change a descriptor, software clears
+CTRL.enable, waits until STATUS.lock reads 0, writes the descriptor and sets
+CTRL.enable again. The lock stays set until the core has finished all batches
+that it holds, so the enable should be cleared at a batch boundary of the ID
+link. Writes to CTRL are always taken.
 
 4.3 After a core reset
 ----------------------

@@ -582,15 +582,14 @@ the following holds:
 
 The core sends its synchronized enable back through a register and a two-stage
 synchronizer in the fabric, none of which has a reset, so the return also runs
-while the core is in reset. The enable comes back at most six ``clk_fabric``
-cycles after the edge at which the write that sets it is taken, and the pending
-enable ends with the first cycle in which the returned enable is 1 and no write
-to CTRL starts its data phase. An enable that the next transfer clears can come
-back for one cycle only, and a write to CTRL whose data phase starts in that
-cycle then leaves the enable pending until it is set again. Otherwise the
-pending enable ends no later than four ``clk_fabric`` cycles after the enable
-falls, so with STATUS.active at 0 the lock falls four cycles after the enable
-falls.
+while the core is in reset. The pending enable ends in the cycle after the
+returned enable is seen at 1, whatever the transfers of that cycle, and at most
+eight ``clk_fabric`` cycles after the edge at which the write that sets the
+enable is taken. That bound allows the crossing delays of the constraints and a
+late resolution in each synchronizer, and RTL simulations saw four or five. With
+STATUS.active at 0 the lock therefore falls four ``clk_fabric`` cycles after the
+enable falls, or when the pending enable ends if that is later, in or out of a
+core reset.
 
 The lock is judged with the effect of all earlier transfers, so a descriptor
 write that directly follows the write that sets the enable gets ERROR. Writes

@@ -11,7 +11,7 @@
 .PHONY: src
 
 SRC         := build/src
-SRC_PATCHES := eco/mends_rtl.patch
+SRC_PATCHES := eco/mends_rtl.patch eco/mends_bench.patch
 SRC_FOLDERS := rtl tb model tests
 SRC_FILES   := $(sort $(shell find $(SRC_FOLDERS) -type f 2>/dev/null))
 
