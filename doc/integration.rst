@@ -14,7 +14,10 @@ specified in the Invar-EMB Interface, and its function, floorplan and timing
 budgets in the Invar-EMB Specification.
 
 The released block (release 1.0) is the routed database that ``make
-signoff`` builds from an empty build folder at commit 2332393. The release
+signoff`` builds from an empty build folder at commit 2332393. Release 1.0.1,
+which mends two RTL defects of release 1.0 in a new layout with the same
+ports and outline, is not yet signed off, and no hand-off views have
+been written for it. The release
 run r14 did so, and its sign-off with the release bars gave SIGNOFF PASS with
 29 checks passed and nothing open. Run r13, the same ``make signoff`` on
 commit 950ce21, built the same database, and its sign-off with ``--record``
@@ -459,6 +462,10 @@ length depends on the release, as listed below.
      - 1,895
      - 15,160
      - r13, r14
+   * - 1.0.1
+     - 1,902 in chain 0, 1,901 in the others
+     - 15,209
+     - r26 (placed database)
    * - 1.1
      - 1,922
      - 15,376

@@ -10,113 +10,72 @@ combines them per unique row and writes FP32 scatter-adds to memory on the west
 edge. The core runs at 900 MHz on `clk_core`, and a 32-bit AHB-Lite slave on
 `clk_fabric` (400 MHz) holds the 16 table descriptors and the status.
 
-![Routed layout of invar_emb, M3 to M7 over the macro outlines](runs/layout.png)
+![Routed layout of release 1.0, M3 to M7 over the macro outlines](runs/layout.png)
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with two mends of its RTL, laid out anew from
+synthesis with release 1.0's flow, floorplan and constraints. It does not
+hold release 1.1's status registers.
+
+* **Descriptor lock.** An enable set and cleared while `rst_core_n` held
+  the core in reset left STATUS.lock set for ever, so every descriptor write
+  got ERROR. The core now returns its synchronized enable to the fabric
+  through a register and a synchronizer without reset, and the pending
+  enable ends when it has come back, in or out of a core reset (Invar-EMB
+  Interface, section 3.4).
+* **First gradient.** A backward row named by one ID lost the sign and
+  payload of a NaN gradient, because the combine starts each beat's sum as
+  -0 + x and the adder made every NaN 0x7FC00000. The adder now keeps
+  operand a's NaN in that add (Invar-EMB Specification, section 5).
+
+Release 1.0's RTL, testbench and test cases stay as released. The changes are
+eco/mends_rtl.patch and eco/mends_bench.patch, which `make src` applies to a
+copy of rtl/, tb/, model/ and tests/ in build/src. design.json names that
+copy, so synthesis, `tests/run_bench.sh` of the copy, the sign-off command and
+the own checks all read release 1.0.1. The bench adds the run
+`first_grad_nan` and the lock checks of the mends to `descriptor_lock`, whose
+release 1.0 step that asserted the old lock rule now expects the mended one.
+Both runs fail on release 1.0's RTL and all twelve pass on release 1.0.1's
+(Invar-EMB Design Review, section 6). `make signoff` now builds and signs off
+release 1.0.1. Release 1.0 is rebuilt by `make signoff` at its commit.
+
+**Release 1.0.1 is not signed off.** Its first layout, run r26, routed clean,
+but the routed block missed hold at FF by 2.15 ps on an AHB data input into
+a descriptor register, against +1.4 ps in release 1.0. The flow's ECO stage
+then took its rework path: 42 hold buffers and a reroute of the changed nets,
+which stopped with DRT-1231 after two router passes (494, then 432
+violations) and began again with the nets it named. It had not finished when
+the session ended, so no final database, hand-off views or whole sign-off
+exist for release 1.0.1 (runs/r26_release_1_0_1_layout.rst). Figures so far:
+
+| Target | Limit | Release 1.0.1 | Run |
+|---|---|---|---|
+| Bench on the RTL | every run passes | 12 of 12 runs, batch 3,628 cycles, drain latency 6 and 6 | sign-off `bench`, r26 |
+| Coverage | 90% lines and branches | lines 100%, branches 99.8% | sign-off `coverage`, r26 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 14, 17, 101 (as in release 1.0) and 106, which the check did not prove this time | sign-off `mutants`, r26 |
+| Constraints on the placed block | every endpoint constrained, every exception matching | pass: 65,601 timed endpoints, 18 exceptions over 6,615 | `signoff run --early`, r26 |
+| Synthesis | recorded | 92,923 cells, 15,221 flops | r26 |
+| Scan | 8 chains balanced to one flop | 15,209 scan flops, chains of 1,902 and 1,901, one lockup latch | scan stitching, r26 |
+| Global route | no overflow | none; setup +18.9 ps, hold +8.7 ps in the flow's estimate | r26 |
+| Detailed route | no violation | 0 after seven passes, 1 h 18 min 40 s, peak 36.4 GB | r26 |
+| Setup at SS, hold at FF, routed and extracted, before the ECO | slack at least 0 | setup +9.1 ps; hold **-2.15 ps** (`ahb_hwdata[5]` into a ROWS register) | flow ECO stage, r26 |
 
 ## Release 1.1
 
-Release 1.1 adds two read-only status registers, STAT_PERIOD and STAT_WAIT,
-which give the period of the last finished batch and the cycles of it in
-which the memory network held the block back (Invar-EMB Interface, section
-3.6). It is a functional ECO on release 1.0's routed database: release 1.0's
-RTL, testbench, test cases and flow stay as they are, and the RTL and bench
-changes are patches in eco/ that make applies to a copy under
-build/invar_emb_eco/src. The ECO is built by `make status-eco` (steps
-`status-eco-src`, `-synth`, `-patch`, `-place`, `-scan`, `-clock`,
-`-repair`, `-global-route`, `-route`, `-slew-swap`, then fill, GDS and the
-report of untouched nets kept and rerouted, `-route-keep`) on
-build/invar_emb/8_final.odb, and signed off by
-`signoff run signoff/invar_emb_eco.toml`, whose frozen table starts from
-release 1.0's database. `make signoff-eco` builds release 1.0, then the ECO,
-signs off both and runs the own checks on the ECO database
-(`RECORD=1` or `RELEASE=1` as for `make signoff`, never both). Release 1.0
-alone is still built and signed off by `make signoff`. `make
-status-eco-layout-image` draws runs/layout_eco.png from the ECO's GDS.
-`make status-eco ECO_HOLD=1` builds the ECO with every untouched net held
-through the detailed route (run r25; its route is clean, the later steps
-and its sign-off have not run),
-and `make status-eco-test-wires` checks the wire procedures that it uses on
-release 1.0's database.
-
-**Release 1.1 is not signed off.** The ECO was to keep the wires of every
-net whose pins it leaves as they were, and it does not: the detailed router
-reroutes 537 such nets beside the 1,669 nets that the ECO removes, adds or
-reconnects, 134 of them clock nets with the `clk_core` and `clk_fabric`
-trunks (`make status-eco-route-keep`, run r24). The ECO's sign-off holds
-that requirement as the goal `nets_rerouted` at most 1,669, and it reads
-2,205. Five ways of holding the untouched wires as special wires were
-tried (runs r21 and r22) and none kept more of them, since the router
-judges no corner or end-of-line rule against a held wire; a sixth, with
-the untouched wires of type FIXED (run r25, `make status-eco
-ECO_HOLD=1`), routes clean but still reroutes 302 untouched nets and has
-not been finished or signed off. So the goal stands in
-signoff/pending with its figure and cause, and the ECO's sign-off ends
-**SIGNOFF OPEN** with every other check passed (run r24). Every other
-figure of the ECO meets its limit and goal and equals runs r17's and r19's,
-and the final netlist is the same file. `make signoff-eco` counts the ECO's
-sign-off as failed while it ends SIGNOFF OPEN.
-
-Before the goal was added, run r17 built the ECO on a clean clone and its
-sign-off with `--record` wrote the record, and run r19, a fresh clone of
-commit b4ab794 with an empty build folder, ran `make signoff-eco RELEASE=1`
-once: it rebuilt release 1.0 and the ECO on it with make and gave SIGNOFF
-PASS for the ECO with `--release` (30 passed, frozen and record included)
-and SIGNOFF PASS (29 passed) for release 1.0, whose figures equal its
-record, and every own check passed on the ECO database (21 passed, 0
-failed, 3 h 45 min; runs/r19_release_1_1_rebuild.rst). Every figure of
-release 1.1 in run r19 equals run r17's. Run r24 rebuilt both databases
-from an empty build folder on commit 0b9cc4a, whose flow builds the same
-final netlist (the same SHA-256 as runs r17 and r19), and ran the ECO's
-sign-off with the goal, and release 1.0's sign-off with `--release` on
-the rebuilt database still gives SIGNOFF PASS (29 passed) with the ECO's
-pending row in the list (runs/r24_eco_untouched_nets_goal.rst).
-
-![Routed layout of release 1.1, M3 to M7 over the macro outlines](runs/layout_eco.png)
-
-After release 1.1, a third bench patch (commits ca4d3d5 to 27f7e88) adds two
-cases to the ECO bench that no run had reached: a second AHB master that
-reads STAT_PERIOD between another master's reads, in `memory_wait`, and the
-pool flags in the first cycles of a core reset, in `core_reset`. It changes
-the bench only. On run r19's netlists the sign-off's lock, design, bench,
-gate-level bench, coverage and mutant checks pass with it (run r20), and
-the whole ECO sign-off with `--release` gives **SIGNOFF PASS** (30 passed,
-nothing open) on commit 0152045 with run r19's databases, which that
-commit's flow builds unchanged (run r23). The databases were not rebuilt
-from an empty build folder for it; run r19 did that with the earlier
-bench. In run r23 the mutant check's proof of mutant 107 ran out of its
-time under the load of another session and counted it a survivor; run
-alone, the check proved it equivalent again.
-
-The ECO's clock step hangs the 136 new `clk_core` flops on existing leaves
-and gives the 80 new `clk_fabric` flops seven leaf buffers of their own.
-Repair touches only the changed paths and resizes a start cell only where
-it fits in place. Because the detailed router also reroutes some untouched
-nets beside the changed ones, the clock trunk among them, the ECO guards
-release 1.0's closest paths: a delay buffer before each release endpoint
-under 2.4 ps of hold at FF, and an LVT swap on each path under 6.2 ps of
-setup at SS (Invar-EMB Specification, section 13; run r17, section 2).
-
-Figures from run r17 (the ECO built on a clean clone, commit 2a2aa34, and
-its sign-off with `--record`) unless named otherwise; run r24 rebuilt the
-same netlist and gave the same figures (runs/r24_eco_untouched_nets_goal.rst):
-
-| Target | Limit | Measured, release 1.1 | Run |
-|---|---|---|---|
-| Setup at SS, every mode | slack at least 0; goal +5.2 ps (release 1.0) | +13.514 ps | sign-off `slack`, `goals`, r17 |
-| Hold at FF, every mode | slack at least 0; goal +1.4 ps (release 1.0) | +2.730 ps | sign-off `slack`, `goals`, r17 |
-| Clock-pin slew at TT | 60 ps | met; own clock report: worst 29.6 ps at a new `clk_fabric` flop | sign-off `clocks`, `make status-eco-clock-report`, r17 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, no swap needed | sign-off `electrical`, r17 |
-| Frozen start | ports, pins, pin order, outline, placement, M8 and M9 unchanged | met, with the 134 swept read-data cells excepted | sign-off `frozen`, r17 |
-| Start cells moved | 0 | 0 (2 resized in place, 4 resizes taken back) | sign-off `goals`, r17 |
-| Cells added | at most 1,500 | 1,129 (216 flops, 7 clock leaf buffers, 3 hold guards); 134 removed, 3 resized | sign-off `frozen`, `goals`, r17 |
-| Equivalence to the resynthesized netlist and the patched RTL | proved | `equiv` and `rtl` pass | sign-off, r17 |
-| Bench, gate-level bench, coverage, mutants | pass, 90% lines and branches | pass; survivors 15, 17 and 102 (release 1.0's 14, 17 and 101) | sign-off, r17 |
-| Routing, DRC, LVS | clean | 0 violations, 721.5 mm of wire; DRC and LVS pass | sign-off, r17 |
-| Untouched nets kept | every net whose pins the ECO leaves keeps its wires: `nets_rerouted` at most 1,669 (134 removed, 1,129 new, 406 with changed pins) | **not met**: 2,205 rerouted; 537 untouched nets rerouted, 134 of them clock nets; pending | sign-off `goals`, r24; `make status-eco-route-keep`, r24 |
-| SLVT instances | 0 | 0; LVT 5,281 (5.4%), RVT 92,722 | `make status-eco-vt`, r17 |
-| Scan | 8 chains balanced to one flop | 8 chains of 1,922, shift simulation passes | `make status-eco-scan-sim`, r17 |
-| Batch period, drain latency | 4,000 cycles; at most 7, equal | 3,628 cycles; 6 and 6 | sign-off `goals`, r17 |
-| Static IR drop, power | 2%; recorded | 1.54%; 153.4 mW (macros counted twice, as in release 1.0) | sign-off `ir`, `power`, r17 |
-| ECO build | recorded | 1 h 2 min at eight threads, detailed route 39 min 27 s, peak 35.4 GB | r17 |
+Release 1.1 adds the read-only status registers STAT_PERIOD and STAT_WAIT
+(Invar-EMB Interface, section 3.6) as a functional ECO on release 1.0's
+routed database, and has the two defects that release 1.0.1 mends. It is not
+signed off: the ECO's detailed route reroutes 537 nets that the ECO leaves
+untouched, so its goal `nets_rerouted` reads 2,205 against at most 1,669
+(run r24), and a route that held those nets (run r25) was not finished. Its
+ECO steps, patches and sign-off configuration (flow/eco_status.mk,
+flow/eco_status_checks.mk, flow/eco_status/, scripts/run_signoff_eco.sh,
+eco/status_registers_*.patch, eco/design.json and
+signoff/invar_emb_eco.toml) stay in the tree outside the build and CI.
+They start from release 1.0's database and run at commit 64cd204 (`make
+status-eco`, `make signoff-eco`), whose README gives the ECO's figures (runs
+r16 to r25). Its pending row stays in signoff/pending.
 
 ## Release 1.0
 
@@ -139,7 +98,7 @@ RTL register) for 52% starting utilization is a die of 291.60 x 145.80 um (core
 287.28 x 143.64 um, 51.8%), and the floorplan check holds the die to it. The
 measurement is in the Invar-EMB Specification, section 10.1.
 
-## Targets and measured results
+## Targets and measured results of release 1.0
 
 Each figure below names the run that made it and the commit it was made on.
 Runs r13 (commit 950ce21) and r14 (commit 2332393) are `make signoff` from an
@@ -188,9 +147,11 @@ targets for each stage: scan swap and stitching, floorplan, power grid,
 placement with the port buffers at their pins, clock trees with macro and
 clock-gate scheduling, global and detailed routing, a timing and slew ECO by
 Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
-frozen with its outline. `make signoff` from an empty build folder gives
-SIGNOFF PASS, with `--record` (run r13) and with `--release` (run r14), and
-every own check passes on both. Release 1.1's ECO (`make status-eco`) on
+frozen with its outline. For release 1.0, `make signoff` from an empty
+build folder at commit 2332393 gives SIGNOFF PASS, with `--record` (run r13)
+and with `--release` (run r14), and every own check passes on both. Release
+1.0.1's mends, bench runs and documents are in place, and its sources pass
+the sign-off's bench, coverage and mutant checks (run r26). Release 1.1's ECO (`make status-eco`) on
 that database passes every check of its sign-off, rebuilt from an empty
 build folder together with release 1.0 (runs r19 and r24), and every own
 check on its database (run r19), but one goal, the untouched nets kept, so
@@ -198,55 +159,29 @@ release 1.1 is not signed off (below).
 
 Open, each with its run record:
 
-* **Release 1.1 is not signed off**: the ECO's detailed router reroutes
-  537 untouched nets beside the 1,669 that the ECO removes, adds or
-  reconnects, 134 of them clock nets with the `clk_core` and `clk_fabric`
-  trunks, so the ECO's goal `nets_rerouted` (at most 1,669) reads 2,205 and
-  stands in signoff/pending (run r24; `make status-eco-route-keep` lists
-  the nets). Release paths move by a fraction of a ps, and the ECO guards
-  the paths within 1 ps of its slack goals. Holding every untouched net
-  as fixed shapes while the changed nets are routed was tried in run r21:
-  it rerouted 1,590 nets at 18.3 GB, but failed sign-off's routing, DRC and
-  LVS (837 violations, 107 shorts, each against a held wire, which the
-  router does not judge against its own wires or a new cell's pins), and
-  its two checked versions ran out of memory (49 GB) in the check before
-  the route (runs/r21_eco_held_route.rst). Run r22 routed the held nets
-  on new cells' pins from the start (232) and judged each spliced route
-  with the router's checker in strips (8.3 GB, under 3 minutes for the
-  die): after four rounds the router reported 0 violations, but the check
-  found 403 new ones, 388 of them corner spacings and end-of-line rules
-  between routed and held wires, which the router does not judge against
-  a fixed shape. Releasing the nets they name would already have made
-  2,130 rerouted nets against 2,205, and blockages that move the routed
-  net instead blocked pins and cost 19 minutes a round, and a plain
-  detailed route over the checked result did not converge (548, then 546
-  violations, at 35.3 GB) (runs/r22_eco_held_route_checked.rst). Those are
-  five different ways, none of which kept more untouched nets than the
-  plain ECO route, so the flow keeps the release 1.1 route and the miss
-  stands with its figure. A sixth way, run r25, keeps every held net an
-  ordinary net with wire paths of type FIXED, which by the router's
-  source it neither rips up nor writes back, so that it judges every rule between held and
-  routed wires (`make status-eco ECO_HOLD=1`: steps `status-eco-clear`
-  and `status-eco-hold`, then the route in rounds). A new scan flop
-  covers five M2 tracks across its width, so the untouched M2 wires
-  through 185 new cells must move: the clear step moved 35 of them to
-  clear places within 15 um, and the hold step released the 284 nets
-  left beside new cells. The route stalled at 20 shorts between held and
-  changed wires after ten iterations, and a second round in the same
-  session found the same shorts, because the router keeps its own copy of
-  the design between two calls in one session. With a round a session,
-  the route ends clean after two rounds (18 more held nets released):
-  97,000 untouched nets keep their wires op by op and 302 are rerouted
-  against 537, so `nets_rerouted` would read about 1,971, still above
-  1,669. The later steps, timing and sign-off of that route have not run
-  (runs/r25_eco_held_route_fixed.rst).
-* The ECO bench's two-master and pool-flag cases sit in existing runs,
-  since the sign-off command allows at most twelve: `memory_wait` now
-  sends its last three batches one at a time, and `core_reset` drains
-  four batches where it drained six (run r20).
-* The ECO bench checks STAT_WAIT exactly only where the staging condition
-  cannot hold, since no port shows it, and by bounds that rest on the
-  bench's own allowances elsewhere (Invar-EMB Design Review, section 5).
+* **Release 1.0.1 is not signed off.** Its routed block missed hold at FF
+  by 2.15 ps, and the ECO stage's rework (42 hold buffers and a reroute)
+  stopped with DRT-1231 after two router passes and had not finished again
+  when the session ended (run r26). The global route's hold repair left
+  +8.7 ps in the flow's estimate, which extraction turned into -2.15 ps on an
+  AHB data input, so its 10 ps margin is too thin for this layout. Neither
+  its whole sign-off, its hand-off views nor the own checks on its final
+  database have run, and runs/layout.png is still release 1.0's.
+* No run shows that the pending enable of the descriptor lock is needed. A
+  probe with the pending flag tied to 0 passes every lock check of the bench,
+  because at the bench's clocks the four-cycle hold after the enable falls
+  covers the activity crossing (Invar-EMB Design Review, section 6, finding
+  34).
+* In run r26 the sign-off's mutant check did not prove mutant 106 equivalent,
+  as it did in run r14, so 106 counts among the survivors there. It ran
+  beside the detailed route. The project's own proof of it
+  (`make prove-mutants`) has not been run on release 1.0.1's RTL.
+* **Release 1.1 is not signed off**: its ECO's goal `nets_rerouted` reads
+  2,205 against at most 1,669, after six ways of keeping the untouched nets'
+  wires (runs r21, r22 and r25; the README of commit 64cd204 gives each). Its
+  bench reshaped two runs to stay within twelve (run r20), and checks
+  STAT_WAIT exactly only where the staging condition cannot hold (Invar-EMB
+  Design Review, section 5).
 
 * The detailed route needs 36.3 GB at eight threads against the aim of
   under 24 GB. The memory rises in the first fifth of the first pass, is
@@ -258,7 +193,7 @@ Open, each with its run record:
   section 4.3). Mutants 14 and 101 survive the sign-off's check and are
   proved masked by the project's own proofs (section 4.2 there).
 * The ECO's rework (sizing and buffers, with a reroute) has not completed
-  on this block (runs r07 and r09); runs r10 to r14 needed at most Vt
+  on this block (runs r07, r09 and r26); runs r10 to r14 needed at most Vt
   swaps.
 * The project's Liberty keeps a condition on the clock arc of the ICG cells,
   so the project's own timing of `shift` leaves the flops behind the clock
@@ -282,12 +217,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/invar_emb.toml --only lock,design,bench,mutants,coverage`,
+It makes the patched source copy (`make src`), runs `signoff run signoff/invar_emb.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement with its floorplan check, the Vt count of
 every netlist, the checks' own failure tests, and `signoff run --early` on the
 placed database, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block from the checkout to GDS, starts
+`make signoff` rebuilds release 1.0.1 from the checkout to GDS, starts
 `signoff run signoff/invar_emb.toml` at THREADS (default 8), and beside it
 at OWN_THREADS (default 7) builds the hand-off views and runs the project's
 own checks: the views against the block's own timing and its failure test,
@@ -296,10 +231,12 @@ four-state simulation and its failure test, floorplan and utilization
 check, clock skew, insertion and slew at every corner, worst paths by
 class, the exceptions report and its failure test, the hold-buffer report
 and the mutant proofs. It ends with a line `N passed, N failed` and runs
-outside CI. On run r14 it took 70 min 53 s: the build 50 min 2 s, of which
+outside CI. On run r14 (release 1.0) it took 70 min 53 s: the build 50 min 2 s, of which
 detailed route 30 min 54 s, then 20 min 51 s of views and own checks with
 the sign-off command beside them, which took 16 min 24 s. On the machine of
-the runs before r13 it took about three times as long. `ECO_REWORK=0` keeps the ECO to Vt swaps.
+the runs before r13 it took about three times as long, and the machine of
+run r26 took 2.3 times as long as run r14's for placement and 2.8 times for
+the detailed route. `ECO_REWORK=0` keeps the ECO to Vt swaps.
 
 `RECORD=1` writes the run's figures to runs/signoff.csv. `RELEASE=1` applies
 the sign-off command's release bars, which include that the figures lie
@@ -315,13 +252,14 @@ Stages can be run one at a time: `make synth`, `scan`, `floorplan`, `pdn`,
 `place`, `stitch`, `cts`, `global-route`, `route`, `eco`, `finish`, `gds`, `views`, and the checks
 `make check-vt-all`, `check-floorplan`, `clock-report`, `scan-sim`,
 `four-state`, `check-views`, `path-report`, `exception-report`,
-`hold-report`, `unit-count`, `prove-mutants`, `placement-image` and `layout-image`. `tests/run_bench.sh` runs the bench alone.
+`hold-report`, `unit-count`, `prove-mutants`, `placement-image` and `layout-image`. `build/src/tests/run_bench.sh` runs release 1.0.1's bench alone, and `tests/run_bench.sh` release 1.0's.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file |
+| eco/ | release 1.0.1's RTL and bench patches (`mends_*.patch`), and release 1.1's ECO patches and design list, which run at commit 64cd204 |
 | tb/ | testbench, macro models, clock-gate model for local simulation |
 | model/ | Python reference model |
 | tests/cases/ | case files and the vectors that the model generates from them |
