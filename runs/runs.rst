@@ -353,3 +353,13 @@ reports them. Area is the standard-cell area.
      - 0 (router, round 2)
      - 13,482.7
      - r25_eco_held_route_fixed.rst
+   * - r26
+     - f021ae9 (working tree, with the comment-only clock-tree script change merged before the tree stage)
+     - release 1.0.1 from an empty build folder: routed clean (7 router passes, 1 h 18 min 40 s, 36.4 GB); hold -2.15 ps at FF on the extracted block, so the ECO rework ran (42 hold buffers); its reroute stopped with DRT-1231 after 494 and 432 violations, the retry's first pass left 953, stopped; no final database
+     - +9.1 (extracted, SS)
+     - not timed
+     - -2.15 (extracted, FF)
+     - 0
+     - 0 (route), 953 (ECO reroute, stopped)
+     - not measured
+     - r26_release_1_0_1_layout.rst

@@ -45,9 +45,10 @@ but the routed block missed hold at FF by 2.15 ps on an AHB data input into
 a descriptor register, against +1.4 ps in release 1.0. The flow's ECO stage
 then took its rework path: 42 hold buffers and a reroute of the changed nets,
 which stopped with DRT-1231 after two router passes (494, then 432
-violations) and began again with the nets it named. It had not finished when
-the session ended, so no final database, hand-off views or whole sign-off
-exist for release 1.0.1 (runs/r26_release_1_0_1_layout.rst). Figures so far:
+violations) and began again with the nets it named. Its first pass then left
+953 violations, and the run was stopped there, so no final database,
+hand-off views or whole sign-off exist for release 1.0.1
+(runs/r26_release_1_0_1_layout.rst). Figures so far:
 
 | Target | Limit | Release 1.0.1 | Run |
 |---|---|---|---|
@@ -161,10 +162,11 @@ Open, each with its run record:
 
 * **Release 1.0.1 is not signed off.** Its routed block missed hold at FF
   by 2.15 ps, and the ECO stage's rework (42 hold buffers and a reroute)
-  stopped with DRT-1231 after two router passes and had not finished again
-  when the session ended (run r26). The global route's hold repair left
-  +8.7 ps in the flow's estimate, which extraction turned into -2.15 ps on an
-  AHB data input, so its 10 ps margin is too thin for this layout. Neither
+  stopped with DRT-1231 after two router passes, and its second attempt was
+  stopped after one pass with 953 violations (run r26). The hold repair at
+  global route, with a margin of 10 ps, left +8.7 ps in the flow's estimate,
+  and the routed and extracted block read -2.15 ps, so that margin was not
+  enough for this layout. Neither
   its whole sign-off, its hand-off views nor the own checks on its final
   database have run, and runs/layout.png is still release 1.0's.
 * No run shows that the pending enable of the descriptor lock is needed. A
