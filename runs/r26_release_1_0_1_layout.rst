@@ -37,8 +37,18 @@ one of release 1.0: 28 of 30 caught, 18 of 20 control mutants caught. The
 survivors are 14, 17 and 101, as in release 1.0, and 106, which the check
 proved equivalent in run r14 but not here ("0 others proved equivalent"). The
 check ran beside the detailed route, and a proof that runs out of its time
-counts as a survivor. The project's own proofs (``make prove-mutants``) were
-not run on release 1.0.1's RTL.
+counts as a survivor. The project's own proofs (``make prove-mutants``, run
+after the build was stopped, 346 s) pass on release 1.0.1's RTL:
+
+.. code-block:: text
+
+   PASS mutant_106_sorter        proved, as expected
+   PASS mutant_106_merger        proved, as expected
+   PASS mutant_14_masked         proved, as expected
+   PASS mutant_101_masked        proved, as expected
+   PROOFS PASS
+
+and every control mutant of the proofs differs, as expected.
 
 3. Build
 ========

@@ -54,7 +54,7 @@ hand-off views or whole sign-off exist for release 1.0.1
 |---|---|---|---|
 | Bench on the RTL | every run passes | 12 of 12 runs, batch 3,628 cycles, drain latency 6 and 6 | sign-off `bench`, r26 |
 | Coverage | 90% lines and branches | lines 100%, branches 99.8% | sign-off `coverage`, r26 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 14, 17, 101 (as in release 1.0) and 106, which the check did not prove this time | sign-off `mutants`, r26 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 14, 17, 101 (as in release 1.0) and 106, which the check did not prove this time; own proofs: 106 equivalent, 14 and 101 masked | sign-off `mutants`, `make prove-mutants`, r26 |
 | Constraints on the placed block | every endpoint constrained, every exception matching | pass: 65,601 timed endpoints, 18 exceptions over 6,615 | `signoff run --early`, r26 |
 | Synthesis | recorded | 92,923 cells, 15,221 flops | r26 |
 | Scan | 8 chains balanced to one flop | 15,209 scan flops, chains of 1,902 and 1,901, one lockup latch | scan stitching, r26 |
@@ -176,8 +176,9 @@ Open, each with its run record:
   34).
 * In run r26 the sign-off's mutant check did not prove mutant 106 equivalent,
   as it did in run r14, so 106 counts among the survivors there. It ran
-  beside the detailed route. The project's own proof of it
-  (`make prove-mutants`) has not been run on release 1.0.1's RTL.
+  beside the detailed route. The project's own proofs (`make prove-mutants`)
+  pass on release 1.0.1's RTL: 106 proved equivalent, 14 and 101 proved
+  masked, and their seven control mutants differ (run r26).
 * **Release 1.1 is not signed off**: its ECO's goal `nets_rerouted` reads
   2,205 against at most 1,669, after six ways of keeping the untouched nets'
   wires (runs r21, r22 and r25; the README of commit 64cd204 gives each). Its
