@@ -178,7 +178,7 @@ Open, each with its run record:
   as it did in run r14, so 106 counts among the survivors there. It ran
   beside the detailed route. The project's own proofs (`make prove-mutants`)
   pass on release 1.0.1's RTL: 106 proved equivalent, 14 and 101 proved
-  masked, and their seven control mutants differ (run r26).
+  masked, and the nine control mutants of the proofs differ (run r26).
 * **Release 1.1 is not signed off**: its ECO's goal `nets_rerouted` reads
   2,205 against at most 1,669, after six ways of keeping the untouched nets'
   wires (runs r21, r22 and r25; the README of commit 64cd204 gives each). Its
