@@ -17,6 +17,11 @@ FLOORPLAN_TARGET = flow/floorplan_targets.toml
 # Floorplan
 # ------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze at 532 rows of core (die 291.60 x
+# 145.80 um). A later release keeps it, although its own netlist area
+# would give another row count.
+CORE_ROWS ?= 532
+
 SETTINGS_floorplan := CORE_ROWS=$(CORE_ROWS)
 export CORE_ROWS
 
