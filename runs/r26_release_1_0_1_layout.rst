@@ -124,7 +124,27 @@ and the first pass of that attempt left 953 violations. The run was stopped
 there at 20:31, to land the work of the session within its time, so run r26
 has no final database.
 
-5. Not run, and next
+5. Outline
+==========
+
+The floorplan sized the core for 52% utilization from the scan netlist's
+area, and relied on ``CORE_ROWS`` to fix it once the RTL was frozen, which no
+setting did. Release 1.0's netlist gave the frozen 532 rows by itself. Release
+1.0.1's, about 1% larger, gave 534, so run r26 was built on a die of 292.68 x
+146.34 um instead of 291.60 x 145.80 um. The CI run on the landing commit
+found it:
+
+.. code-block:: text
+
+   FAIL  outline_frozen         die 292.68 x 146.34 um against 291.60 x 145.80 um
+   PASS  utilization            51.9% (12699 um2 cells + 8871 um2 macros over 41576 um2) against 52.0 +- 3.0%
+
+``CORE_ROWS`` now defaults to 532 (commit of this record's landing), so the
+next build of release 1.0.1 keeps the frozen die, at about 52.3%, and differs
+from run r26 from the floorplan on. Run r26's timing figures are therefore
+those of a layout that release 1.0.1 will not have.
+
+6. Not run, and next
 ====================
 
 No final database exists, so the whole sign-off, the hand-off views, the own

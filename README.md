@@ -48,7 +48,12 @@ which stopped with DRT-1231 after two router passes (494, then 432
 violations) and began again with the nets it named. Its first pass then left
 953 violations, and the run was stopped there, so no final database,
 hand-off views or whole sign-off exist for release 1.0.1
-(runs/r26_release_1_0_1_layout.rst). Figures so far:
+(runs/r26_release_1_0_1_layout.rst). Run r26 also had the wrong outline: the
+floorplan sized the core from the netlist's area, which gave 534 rows and a
+die of 292.68 x 146.34 um, not the 291.60 x 145.80 um fixed at RTL freeze.
+CI's floorplan check refused it, and the flow now keeps the frozen 532 rows
+(`CORE_ROWS`), so the next build differs from run r26 from the floorplan on.
+Figures so far:
 
 | Target | Limit | Release 1.0.1 | Run |
 |---|---|---|---|
@@ -58,6 +63,7 @@ hand-off views or whole sign-off exist for release 1.0.1
 | Constraints on the placed block | every endpoint constrained, every exception matching | pass: 65,601 timed endpoints, 18 exceptions over 6,615 | `signoff run --early`, r26 |
 | Synthesis | recorded | 92,923 cells, 15,221 flops | r26 |
 | Scan | 8 chains balanced to one flop | 15,209 scan flops, chains of 1,902 and 1,901, one lockup latch | scan stitching, r26 |
+| Outline | die 291.60 x 145.80 um, fixed at RTL freeze | **not met** in r26 (292.68 x 146.34 um); the flow now keeps 532 rows | `make ci` floorplan check |
 | Global route | no overflow | none; setup +18.9 ps, hold +8.7 ps in the flow's estimate | r26 |
 | Detailed route | no violation | 0 after seven passes, 1 h 18 min 40 s, peak 36.4 GB | r26 |
 | Setup at SS, hold at FF, routed and extracted, before the ECO | slack at least 0 | setup +9.1 ps; hold **-2.15 ps** (`ahb_hwdata[5]` into a ROWS register) | flow ECO stage, r26 |
