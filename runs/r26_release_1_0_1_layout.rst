@@ -139,7 +139,7 @@ found it:
    FAIL  outline_frozen         die 292.68 x 146.34 um against 291.60 x 145.80 um
    PASS  utilization            51.9% (12699 um2 cells + 8871 um2 macros over 41576 um2) against 52.0 +- 3.0%
 
-``CORE_ROWS`` now defaults to 532 (commit of this record's landing), so the
+``CORE_ROWS`` now defaults to 532 (commit b0541ea), so the
 next build of release 1.0.1 keeps the frozen die, at about 52.3%, and differs
 from run r26 from the floorplan on. Run r26's timing figures are therefore
 those of a layout that release 1.0.1 will not have.
