@@ -355,7 +355,7 @@ reports them. Area is the standard-cell area.
      - r25_eco_held_route_fixed.rst
    * - r26
      - f021ae9 (working tree, with the comment-only clock-tree script change merged before the tree stage)
-     - release 1.0.1 from an empty build folder: routed clean (7 router passes, 1 h 18 min 40 s, 36.4 GB); hold -2.15 ps at FF on the extracted block, so the ECO rework ran (42 hold buffers); its reroute stopped with DRT-1231 after 494 and 432 violations, the retry's first pass left 953, stopped; no final database
+     - release 1.0.1 from an empty build folder, on a 534-row die (292.68 x 146.34 um) instead of the frozen outline: routed clean (7 router passes, 1 h 18 min 40 s, 36.4 GB); hold -2.15 ps at FF on the extracted block, so the ECO rework ran (42 hold buffers); its reroute stopped with DRT-1231 after 494 and 432 violations, the retry's first pass left 953, stopped; no final database
      - +9.1 (extracted, SS)
      - not timed
      - -2.15 (extracted, FF)
