@@ -102,6 +102,17 @@ global_route -end_incremental
 # paths, and the margin is 20 ps.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50 -verbose
+
+# clk_fabric's tree spreads over about 160 ps, since the clock gates of
+# the descriptor rows are balanced coarsely against the free branches
+# (6_cts.txt of run r26). On run r26, extraction took clk_fabric's worst
+# hold from at least +8.65 ps at global route to -2.15 ps (ahb_hwdata
+# into the row registers, and scan links between rows), while clk_core's
+# worst stayed at +7.04 ps. clk_fabric's hold is therefore repaired here
+# against 20 ps more than the 8 ps of flow.sdc; its paths have over
+# 800 ps of setup slack. The constraints are read again below.
+set fabric_hold_extra 20
+set_clock_uncertainty -hold [expr {8 + $fabric_hold_extra}] [get_clocks clk_fabric]
 repair_timing -hold -hold_margin 10
 
 # The first flop of a chain can sit on a late leaf once the tree is
