@@ -4,20 +4,20 @@ invar_emb,bench_batch_cycles,3628
 invar_emb,bench_drain_latency_max,6
 invar_emb,bench_drain_latency_min,6
 invar_emb,bench_sort_lanes,4
-invar_emb,cell_area_um2,13327.6
+invar_emb,cell_area_um2,13766.7
 invar_emb,core_area_um2,41264.9
 invar_emb,die_area_um2,42515.3
 invar_emb,drain_latency_spread,0
-invar_emb,excepted_endpoints,6611
+invar_emb,excepted_endpoints,6615
 invar_emb,exceptions,18
-invar_emb,hold_slack_ns,0.001357
+invar_emb,hold_slack_ns,0.001426
 invar_emb,max_delays_ns,13.611
 invar_emb,period_ns,1.111
-invar_emb,power_mw,153.095
-invar_emb,setup_slack_ns,0.005163
-invar_emb,synth_cells,91332
-invar_emb,timed_endpoints,65401
-invar_emb,wire_length_um,704143
+invar_emb,power_mw,153.697
+invar_emb,setup_slack_ns,0.026174
+invar_emb,synth_cells,92923
+invar_emb,timed_endpoints,65601
+invar_emb,wire_length_um,716831
 invar_emb_eco,batch_budget_ratio,0.907
 invar_emb_eco,bench_batch_cycles,3628
 invar_emb_eco,bench_drain_latency_max,6
