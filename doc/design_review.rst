@@ -906,5 +906,6 @@ the eleven runs of release 1.0 and the lock checks of the mends to
        ``u_control.enable_ack_reg`` among the synchronized crossings. The
        specification's sections 8.3, 8.4 and 9.5 give the mended design.
      - Sign-off ``exceptions``, ``sdc`` and ``constrained`` in early mode
-       on the placed block (run r26). The ``crossings`` check has not run on
-       release 1.0.1.
+       on the placed block (run r26), and the whole sign-off on the routed
+       block (run r27), where ``crossings`` passes with five synchronized
+       single-bit crossings, ``u_control.enable_ack_reg`` among them.

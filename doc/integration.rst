@@ -16,8 +16,11 @@ budgets in the Invar-EMB Specification.
 The released block (release 1.0) is the routed database that ``make
 signoff`` builds from an empty build folder at commit 2332393. Release 1.0.1,
 which mends two RTL defects of release 1.0 in a new layout with the same
-ports and outline, is not yet signed off, and no hand-off views have
-been written for it. The release
+ports and outline, passes the sign-off with ``--record`` in run r27 (SIGNOFF
+PASS), where its hand-off views were written and passed their own check; its
+release run, from an empty build folder with the release bars, has not run,
+and the figures of these notes are release 1.0's unless a release is named.
+For release 1.0 the release
 run r14 did so, and its sign-off with the release bars gave SIGNOFF PASS with
 29 checks passed and nothing open. Run r13, the same ``make signoff`` on
 commit 950ce21, built the same database, and its sign-off with ``--record``
@@ -465,14 +468,14 @@ length depends on the release, as listed below.
    * - 1.0.1
      - 1,902 in chain 0, 1,901 in the others
      - 15,209
-     - r26 (placed database)
+     - r27
    * - 1.1
      - 1,922
      - 15,376
      - r17
 
 The scan shift simulation of each release's final netlist shifted a pattern
-through every chain to ``scan_out`` (runs r13 and r17). The netlist holds one
+through every chain to ``scan_out`` (runs r13, r17 and r27). The netlist holds one
 lockup latch (``scan_lockup_7``), where a chain passes from ``clk_core`` flops
 to ``clk_fabric`` flops (sign-off ``structure`` check, run r13). The core
 reset synchronizer and the synchronizer stages of the clock-domain crossings
@@ -943,7 +946,10 @@ means.
   installed.
 * The hold margin inside the block is small: +1.4 ps at FF (sign-off
   ``slack`` check, run r14), at a register file's write data whose macro
-  hold comes from a typical-only view. Timing the block flat in the chip,
+  hold comes from a typical-only view. In release 1.0.1 it is +3.1 ps at FF
+  (``address_queue[1][28]_reg`` to the scan input of ``rrsp_data[96]_reg``),
+  and +1.4 ps for the output hold of ``scan_out[7]`` in ``shift`` (run
+  r27). Timing the block flat in the chip,
   with its netlist and SPEF, can read hold inside a block a few ps worse
   than the block alone, since the chip's clock tree and the block's share
   other parts of the clock path. The chip's flat hold run should include

@@ -776,8 +776,8 @@ There are two modes, which sign-off and the SDC files call ``func``
 chains balanced to one flop, shifted at 100 MHz. The scan netlist of the frozen
 RTL has 15,160 scan flops, 1,895 in each chain, and keeps the 10 synchronizer
 flops plain (runs r13 and r14). Release 1.0.1 has 15,209 scan flops, in one
-chain of 1,902 and seven of 1,901, and keeps 12 synchronizer flops plain (run
-r26). A chain may change domain once,
+chain of 1,902 and seven of 1,901, and keeps 12 synchronizer flops plain (runs
+r26 and r27). A chain may change domain once,
 through a lockup latch. The core reset synchronizer and the synchronizer stages
 of the crossings stay off the chains. ``scan_out`` is tied low in the RTL, and
 the flow stitches the chains.
@@ -994,9 +994,10 @@ constraints of the release on the routed database of run r13 (``8_final``,
 commit 950ce21, which the release run r14 rebuilt unchanged), at the slow
 corner. The constraints of release 1.0 have not changed since commit e812d14.
 Release 1.0.1 adds the enable return to the receivers of ``shift``. Its
-early sign-off on the placed database of run r26 counts 6,615 excepted of
-65,601 timed endpoints (6,611 of 65,401 for release 1.0), and the table has
-not been made again for it. A path exception counts an endpoint
+early sign-off on the placed database of run r26, and its sign-off on the
+routed database of run r27, count 6,615 excepted of 65,601 timed endpoints
+(6,611 of 65,401 for release 1.0), and the table has not been made again for
+it. A path exception counts an endpoint
 when a timed path to it matches the exception on the side that the exception
 changes (setup, hold or both), with the other path exceptions left out. A case
 value counts an endpoint when its worst path with the value lifted is no longer

@@ -363,3 +363,13 @@ reports them. Area is the standard-cell area.
      - 0 (route), 953 (ECO reroute, stopped)
      - not measured
      - r26_release_1_0_1_layout.rst
+   * - r27
+     - 23a395b, on run r26's build folder (synthesis and scan swap reused, floorplan on anew); ``make signoff RECORD=1``
+     - release 1.0.1 on the frozen 532-row die, with ``clk_fabric`` hold repaired against 20 ps more at global route: GDS, views, own checks (17 of 17), whole sign-off with ``--record``: SIGNOFF PASS; ECO stage changed nothing
+     - +26.2 (sign-off, SS, extracted)
+     - 0
+     - +1.4 (sign-off, shift output hold, FF); +3.1 internal
+     - 0
+     - 0 router violations; drc check passes
+     - 13,766.7
+     - r27_release_1_0_1_signoff.rst

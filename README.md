@@ -10,7 +10,7 @@ combines them per unique row and writes FP32 scatter-adds to memory on the west
 edge. The core runs at 900 MHz on `clk_core`, and a 32-bit AHB-Lite slave on
 `clk_fabric` (400 MHz) holds the 16 table descriptors and the status.
 
-![Routed layout of release 1.0, M3 to M7 over the macro outlines](runs/layout.png)
+![Routed layout of release 1.0.1 (run r27), M3 to M7 over the macro outlines](runs/layout.png)
 
 ## Release 1.0.1
 
@@ -40,33 +40,40 @@ Both runs fail on release 1.0's RTL and all twelve pass on release 1.0.1's
 (Invar-EMB Design Review, section 6). `make signoff` now builds and signs off
 release 1.0.1. Release 1.0 is rebuilt by `make signoff` at its commit.
 
-**Release 1.0.1 is not signed off.** Its first layout, run r26, routed clean,
-but the routed block missed hold at FF by 2.15 ps on an AHB data input into
-a descriptor register, against +1.4 ps in release 1.0. The flow's ECO stage
-then took its rework path: 42 hold buffers and a reroute of the changed nets,
-which stopped with DRT-1231 after two router passes (494, then 432
-violations) and began again with the nets it named. Its first pass then left
-953 violations, and the run was stopped there, so no final database,
-hand-off views or whole sign-off exist for release 1.0.1
-(runs/r26_release_1_0_1_layout.rst). Run r26 also had the wrong outline: the
-floorplan sized the core from the netlist's area, which gave 534 rows and a
-die of 292.68 x 146.34 um, not the 291.60 x 145.80 um fixed at RTL freeze.
-CI's floorplan check refused it, and the flow now keeps the frozen 532 rows
-(`CORE_ROWS`), so the next build differs from run r26 from the floorplan on.
-Figures so far:
+**Release 1.0.1 passes the sign-off with `--record`.** Run r27, `make
+signoff THREADS=8 RECORD=1` on commit 23a395b, laid it out on the frozen die
+(291.60 x 145.80 um, 532 rows) and gave **SIGNOFF PASS** (28 passed), and
+all 17 of its own steps passed, the hand-off views and their check among
+them. Its runs/signoff.csv is committed. Synthesis and the scan swap came from
+the build folder of run r26, whose inputs are the same; every stage from the
+floorplan on ran in run r27. **The release run has not run**: `make signoff
+RELEASE=1` on a clean clone with an empty build folder, about three hours on
+this machine, so no run yet shows that release 1.0.1 rebuilds from an empty
+folder with the same figures.
+
+The first layout, run r26, missed hold at FF by 2.15 ps on `clk_fabric`
+paths, and was also built on a 534-row die. The flow now keeps the frozen
+532 rows (`CORE_ROWS`), and repairs `clk_fabric` hold at global route against
+20 ps more than the constraints' 8 ps of uncertainty, since that clock's tree
+spreads over about 160 ps behind the descriptor rows' clock gates and its
+paths have over 800 ps of setup slack (845 hold buffers in run r27). The
+routed block then needed no ECO.
 
 | Target | Limit | Release 1.0.1 | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs, batch 3,628 cycles, drain latency 6 and 6 | sign-off `bench`, r26 |
-| Coverage | 90% lines and branches | lines 100%, branches 99.8% | sign-off `coverage`, r26 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 14, 17, 101 (as in release 1.0) and 106, which the check did not prove this time; own proofs: 106 equivalent, 14 and 101 masked | sign-off `mutants`, `make prove-mutants`, r26 |
-| Constraints on the placed block | every endpoint constrained, every exception matching | pass: 65,601 timed endpoints, 18 exceptions over 6,615 | `signoff run --early`, r26 |
-| Synthesis | recorded | 92,923 cells, 15,221 flops | r26 |
-| Scan | 8 chains balanced to one flop | 15,209 scan flops, chains of 1,902 and 1,901, one lockup latch | scan stitching, r26 |
-| Outline | die 291.60 x 145.80 um, fixed at RTL freeze | **not met** in r26 (292.68 x 146.34 um); the flow now keeps 532 rows | `make ci` floorplan check |
-| Global route | no overflow | none; setup +18.9 ps, hold +8.7 ps in the flow's estimate | r26 |
-| Detailed route | no violation | 0 after seven passes, 1 h 18 min 40 s, peak 36.4 GB | r26 |
-| Setup at SS, hold at FF, routed and extracted, before the ECO | slack at least 0 | setup +9.1 ps; hold **-2.15 ps** (`ahb_hwdata[5]` into a ROWS register) | flow ECO stage, r26 |
+| Bench on the RTL | every run passes | 12 of 12 runs, batch 3,628 cycles, drain latency 6 and 6 | sign-off `bench`, r27 |
+| Coverage | 90% lines and branches | lines 100%, branches 99.8% | sign-off `coverage`, r27 |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20; survivors 14, 17, 101 (as in release 1.0) and 106, which the check did not prove in runs r26 and r27; own proofs: 106 equivalent, 14 and 101 masked | sign-off `mutants`, `make prove-mutants`, r27 |
+| Synthesis | recorded | 92,923 cells, 15,221 flops, 8.2% LVT | r26, r27 |
+| Scan | 8 chains balanced to one flop | 15,209 scan flops, chains of 1,902 and 1,901, every chain shifts | `make scan-sim`, r27 |
+| Outline | die 291.60 x 145.80 um, fixed at RTL freeze | met; utilization 52.3% of the scan netlist against 52 +- 3%, 55.3% placed | `make check-floorplan`, sign-off figures, r27 |
+| Global route | no overflow | none; setup +14.6 ps, hold +10.0 ps in the flow's estimate | r27 |
+| Detailed route | no violation | 0 after six passes, 59 min 38 s, peak 36.1 GB | r27 |
+| Setup at SS | slack at least 0 | +26.2 ps | sign-off `slack`, r27 |
+| Hold at every corner and mode | slack at least 0 | +1.4 ps (`scan_out[7]` output hold in `shift` at FF); +3.1 ps inside the block at FF | sign-off `slack`, r27 |
+| Power, IR drop | recorded; drop at most 2% | 153.7 mW on the workload at TT (macros 114.4 mW); drop 1.81% on VDD, 1.60% on VSS | sign-off `power`, `ir`, r27 |
+| Cell area | recorded | 13,766.7 um2, 101,941 cells, 5.5% LVT | sign-off, `make check-vt-all`, r27 |
+| Whole sign-off | SIGNOFF PASS | **PASS** with `--record`; release run not run | r27 |
 
 ## Release 1.1
 
@@ -157,34 +164,31 @@ Vt swaps, fill, GDS and the hand-off views with their own check. The RTL is
 frozen with its outline. For release 1.0, `make signoff` from an empty
 build folder at commit 2332393 gives SIGNOFF PASS, with `--record` (run r13)
 and with `--release` (run r14), and every own check passes on both. Release
-1.0.1's mends, bench runs and documents are in place, and its sources pass
-the sign-off's bench, coverage and mutant checks (run r26). Release 1.1's ECO (`make status-eco`) on
-that database passes every check of its sign-off, rebuilt from an empty
+1.0.1's mends, bench runs and documents are in place, and `make signoff
+RECORD=1` lays it out on the frozen die and gives SIGNOFF PASS, with every
+own check passing (run r27). Release 1.1's ECO (`make status-eco`) on
+release 1.0's database passes every check of its sign-off, rebuilt from an empty
 build folder together with release 1.0 (runs r19 and r24), and every own
 check on its database (run r19), but one goal, the untouched nets kept, so
 release 1.1 is not signed off (below).
 
 Open, each with its run record:
 
-* **Release 1.0.1 is not signed off.** Its routed block missed hold at FF
-  by 2.15 ps, and the ECO stage's rework (42 hold buffers and a reroute)
-  stopped with DRT-1231 after two router passes, and its second attempt was
-  stopped after one pass with 953 violations (run r26). The hold repair at
-  global route, with a margin of 10 ps, left +8.7 ps in the flow's estimate,
-  and the routed and extracted block read -2.15 ps, so that margin was not
-  enough for this layout. Neither
-  its whole sign-off, its hand-off views nor the own checks on its final
-  database have run, and runs/layout.png is still release 1.0's.
+* **Release 1.0.1's release run has not run.** Run r27 passed the sign-off
+  with `--record` and every own check on a build folder whose synthesis came
+  from run r26; `make signoff RELEASE=1` on a clean clone of the record's
+  commit, from an empty build folder, is still to run.
 * No run shows that the pending enable of the descriptor lock is needed. A
   probe with the pending flag tied to 0 passes every lock check of the bench,
   because at the bench's clocks the four-cycle hold after the enable falls
   covers the activity crossing (Invar-EMB Design Review, section 6, finding
   34).
-* In run r26 the sign-off's mutant check did not prove mutant 106 equivalent,
-  as it did in run r14, so 106 counts among the survivors there. It ran
-  beside the detailed route. The project's own proofs (`make prove-mutants`)
-  pass on release 1.0.1's RTL: 106 proved equivalent, 14 and 101 proved
-  masked, and the nine control mutants of the proofs differ (run r26).
+* In runs r26 and r27 the sign-off's mutant check did not prove mutant 106
+  equivalent, as it did in run r14, so 106 counts among the survivors there;
+  both runs had other work beside the check. The project's own proofs (`make
+  prove-mutants`) pass on release 1.0.1's RTL: 106 proved equivalent, 14 and
+  101 proved masked, and the nine control mutants of the proofs differ (runs
+  r26 and r27).
 * **Release 1.1 is not signed off**: its ECO's goal `nets_rerouted` reads
   2,205 against at most 1,669, after six ways of keeping the untouched nets'
   wires (runs r21, r22 and r25; the README of commit 64cd204 gives each). Its
@@ -203,17 +207,19 @@ Open, each with its run record:
   proved masked by the project's own proofs (section 4.2 there).
 * The ECO's rework (sizing and buffers, with a reroute) has not completed
   on this block (runs r07, r09 and r26); runs r10 to r14 needed at most Vt
-  swaps.
+  swaps, and run r27 no change.
 * The project's Liberty keeps a condition on the clock arc of the ICG cells,
   so the project's own timing of `shift` leaves the flops behind the clock
   gates untimed (1,489 setup endpoints). Sign-off times them.
-* Hold at FF is +1.4 ps. Flat timing at the chip can read hold inside a
+* Hold at FF is +1.4 ps in release 1.0 (run r14) and in release 1.0.1
+  (run r27, the output hold of `scan_out[7]` in `shift`; +3.1 ps inside the
+  block). Flat timing at the chip can read hold inside a
   block a few ps worse than the block alone, so chip integration should
   time the block flat with its netlist and SPEF (Invar-EMB Integration
   Notes, section 9.2).
 * The macro clock pins lead the register tree by 14.1 ps on average at FF,
-  not the planned 30 ps (`make hold-report`, run r13); hold is met without
-  it.
+  not the planned 30 ps (`make hold-report`, run r13; 14.2 ps in run r27);
+  hold is met without it.
 * Power and IR drop count the macros twice (above).
 
 ## Use
@@ -245,7 +251,9 @@ detailed route 30 min 54 s, then 20 min 51 s of views and own checks with
 the sign-off command beside them, which took 16 min 24 s. On the machine of
 the runs before r13 it took about three times as long, and the machine of
 run r26 took 2.3 times as long as run r14's for placement and 2.8 times for
-the detailed route. `ECO_REWORK=0` keeps the ECO to Vt swaps.
+the detailed route. There, run r27 took 55 min from the floorplan through
+global route, 72 min from detailed route to GDS (router 59 min 38 s), and
+52 min for the sign-off beside the views and own checks. `ECO_REWORK=0` keeps the ECO to Vt swaps.
 
 `RECORD=1` writes the run's figures to runs/signoff.csv. `RELEASE=1` applies
 the sign-off command's release bars, which include that the figures lie
