@@ -202,12 +202,29 @@ Clock report at FF on the final database (extracted):
 The hold report gives the macros' clock lead over the registers at FF as a
 mean of 14.2 ps (least 5.8, most 34.3) against the plan's 30 ps.
 
-6. Not run, and next
+6. Rebuild from an empty build folder
+=====================================
+
+``make gds THREADS=8`` then ran on a clean clone of commit cb70ddf (which
+holds this run's runs/signoff.csv) with an empty build folder, from 00:46 to
+02:49. Its synthesized netlist, the global-route repair report, the ECO
+stage's report, ``8_final.def`` and ``8_final.v`` are the same byte for byte
+as run r27's, and the router's passes left the same counts (28,303 to 0).
+``7_route_slow.spef`` differs only in its ``*DATE`` line. ``8_final.gds`` has
+the same size and differs in 1,208 bytes, the first at byte 16, in the
+library header where the stream's date lies; the other bytes were not traced.
+Stage times: floorplan 73 s, placement 926 s, stitching 68 s, tree 270 s,
+global route 1,365 s, detailed route 4,275 s.
+
+The sign-off of that clone with ``RELEASE=1`` was not started, since it
+takes about 52 minutes and would have run past the session's landing time.
+The clone's build folder stays under /var/cache for the next session.
+
+7. Not run, and next
 ====================
 
-The release run on a clean clone with an empty build folder and
-``RELEASE=1`` has not run: on this machine the build takes about 2 hours 10
-minutes and the sign-off 52 minutes, which did not fit the session after
-this run. Until it runs, release 1.0.1 is signed off by this run with
-``--record`` only, and no run shows that it rebuilds from an empty folder
-with the same result.
+The release sign-off (``make signoff THREADS=8 RELEASE=1`` on a clean clone)
+has not run: on this machine the build takes about 2 hours 10 minutes and
+the sign-off 52 minutes. Until it runs, release 1.0.1 is signed off by this
+run with ``--record`` only; section 6 shows that the layout rebuilds from an
+empty folder to the same DEF and netlist.

@@ -365,7 +365,7 @@ reports them. Area is the standard-cell area.
      - r26_release_1_0_1_layout.rst
    * - r27
      - 23a395b, on run r26's build folder (synthesis and scan swap reused, floorplan on anew); ``make signoff RECORD=1``
-     - release 1.0.1 on the frozen 532-row die, with ``clk_fabric`` hold repaired against 20 ps more at global route: GDS, views, own checks (17 of 17), whole sign-off with ``--record``: SIGNOFF PASS; ECO stage changed nothing
+     - release 1.0.1 on the frozen 532-row die, with ``clk_fabric`` hold repaired against 20 ps more at global route: GDS, views, own checks (17 of 17), whole sign-off with ``--record``: SIGNOFF PASS; ECO stage changed nothing; a clean clone's ``make gds`` from an empty folder gave the same final DEF and netlist
      - +26.2 (sign-off, SS, extracted)
      - 0
      - +1.4 (sign-off, shift output hold, FF); +3.1 internal

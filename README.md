@@ -48,8 +48,9 @@ them. Its runs/signoff.csv is committed. Synthesis and the scan swap came from
 the build folder of run r26, whose inputs are the same; every stage from the
 floorplan on ran in run r27. **The release run has not run**: `make signoff
 RELEASE=1` on a clean clone with an empty build folder, about three hours on
-this machine, so no run yet shows that release 1.0.1 rebuilds from an empty
-folder with the same figures.
+this machine. A `make gds` on a clean clone of commit cb70ddf from an empty
+build folder rebuilt the same final DEF and netlist, byte for byte (run r27,
+section 6), but its sign-off with the release bars has not run.
 
 The first layout, run r26, missed hold at FF by 2.15 ps on `clk_fabric`
 paths, and was also built on a 534-row die. The flow now keeps the frozen
@@ -174,10 +175,11 @@ release 1.1 is not signed off (below).
 
 Open, each with its run record:
 
-* **Release 1.0.1's release run has not run.** Run r27 passed the sign-off
-  with `--record` and every own check on a build folder whose synthesis came
-  from run r26; `make signoff RELEASE=1` on a clean clone of the record's
-  commit, from an empty build folder, is still to run.
+* **Release 1.0.1's release sign-off has not run.** Run r27 passed the
+  sign-off with `--record` and every own check on a build folder whose
+  synthesis came from run r26, and a clean clone rebuilt the same final DEF
+  and netlist from an empty folder; `make signoff RELEASE=1` on a clean clone
+  of the record's commit is still to run.
 * No run shows that the pending enable of the descriptor lock is needed. A
   probe with the pending flag tied to 0 passes every lock check of the bench,
   because at the bench's clocks the four-cycle hold after the enable falls
